@@ -1,0 +1,605 @@
+Care-area rasterizer interface
+==============================
+
+The care-area rasterizer (``care_raster``) turns a die's care areas, held as a
+quadtree in a node store of 2,048 nodes, into 32x32-pixel masks of 4-bit codes
+for the comparator. You preload the node store through the load port, then
+send tile commands. Each of the four lanes walks the tree of its tiles and
+returns every tile as 32 rows of 128 bits on its own mask port, in the order
+in which the lane received the commands. A 512-bit image bus crosses the block
+on its own clock and is not touched by the rasterizer.
+
+This document gives everything that is seen at the ports and registers. A
+figure that verification needs is given once, here.
+
+Ports
+-----
+
+All handshake ports are registered in both directions. A transfer happens at
+a rising edge of the port's clock at which both valid and ready are high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.06 GHz (period 0.943 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous at the pin
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, active low, asynchronous at the pin
+   * - ``pass_clk``
+     - in
+     - 1
+     -
+     - pass-through clock, 1.0 GHz
+   * - ``pass_rst_n``
+     - in
+     - 1
+     -
+     - pass-through reset, active low, asynchronous at the pin
+   * - ``load_valid``, ``load_ready``
+     - in, out
+     - 1, 1
+     - core
+     - node write handshake
+   * - ``load_data``
+     - in
+     - 64
+     - core
+     - node index and node word (see Load format)
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1, 1
+     - core
+     - tile command handshake
+   * - ``cmd_data``
+     - in
+     - 64
+     - core
+     - lane, root node and tile (see Command format)
+   * - ``maskL_valid``, ``maskL_ready``
+     - out, in
+     - 1, 1
+     - core
+     - row handshake of lane L (L = 0 to 3)
+   * - ``maskL_last``
+     - out
+     - 1
+     - core
+     - high with row 31 of a tile
+   * - ``maskL_origin``
+     - out
+     - 24
+     - core
+     - tile of the row: y in bits 23:12, x in bits 11:0
+   * - ``maskL_data``
+     - out
+     - 128
+     - core
+     - one row of 32 pixels, pixel p in bits 4p+3:4p
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring
+     - register ring input, from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring
+     - register ring output, to the next node
+   * - ``pass_in_valid``, ``pass_in_data``
+     - in
+     - 1, 512
+     - pass
+     - image bus from the sensor deserializer
+   * - ``pass_out_valid``, ``pass_out_data``
+     - out
+     - 1, 512
+     - pass
+     - image bus to the comparator
+   * - ``scan_en``
+     - in
+     - 1
+     - any
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - any
+     - scan chains 0 to 7
+
+Outputs that are not valid (``maskL_data``, ``maskL_origin``, ``maskL_last``
+while ``maskL_valid`` is low, ``ring_out_data`` while ``ring_out_valid`` is
+low and ``pass_out_data`` while ``pass_out_valid`` is low) hold no meaning.
+They are still deterministic after reset.
+
+Node format
+-----------
+
+A node is a 34-bit word that describes one square of the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - state of quadrant 0 (top left)
+   * - 3:2
+     - state of quadrant 1 (top right)
+   * - 5:4
+     - state of quadrant 2 (bottom left)
+   * - 7:6
+     - state of quadrant 3 (bottom right)
+   * - 11:8
+     - region class of the node's FULL quadrants
+   * - 22:12
+     - index of the first child
+   * - 33:23
+     - reserved, written as zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Name
+     - Meaning
+   * - 00
+     - EMPTY
+     - nothing is written, the pixels read as code 0
+   * - 01
+     - FULL
+     - every pixel of the quadrant gets the node's class
+   * - 10
+     - MIXED
+     - the quadrant is described by a child node
+   * - 11
+     - reserved
+     - treated as EMPTY, flag ``RESERVED_STATE``
+
+A root node covers the whole 32x32 tile, so nodes have sizes 32, 16, 8, 4 and
+2 pixels, at levels 0 to 4. The children of a node's MIXED quadrants are
+stored at consecutive indices from the node's first-child index, in quadrant
+order: the first MIXED quadrant's child is at the index, the second at the
+index plus one, and so on. Pixel (x, y) of the tile has x counted from the
+left and y from the top.
+
+Load format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``load_data`` bits
+     - Field
+   * - 10:0
+     - node index (bank in 10:8, row in 7:0)
+   * - 44:11
+     - node word
+   * - 63:45
+     - reserved, zero
+
+Each transfer writes one node. Loads are written in the order received.
+
+Command format
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd_data`` bits
+     - Field
+   * - 1:0
+     - lane
+   * - 12:2
+     - root node index
+   * - 24:13
+     - tile x, in tiles
+   * - 36:25
+     - tile y, in tiles
+   * - 63:37
+     - reserved, zero
+
+The tile's pixel origin is 32 times its x and y. ``maskL_origin`` returns the
+tile x in bits 11:0 and the tile y in bits 23:12 with every row of the tile.
+
+Normal operation
+----------------
+
+Loading the node store
+~~~~~~~~~~~~~~~~~~~~~~
+
+``load_ready`` is high while the load port has room. The load port holds two
+transfers. Each load waits for a node-store slot, and a waiting load takes the
+next slot before any fetch, so loads during tile traffic cost tile rate. The
+node store keeps its contents through every reset and through scan shift.
+
+Tile commands
+~~~~~~~~~~~~~
+
+Each lane has four tile contexts. A command goes to the lane that its bits 1:0
+name and takes that lane's free contexts in arrival order. The command port holds two
+commands, and ``cmd_ready`` is low while it holds two. The command at its head
+waits while its lane has no free context, which also blocks the command behind
+it. A context becomes
+free when its walk has handed its last leaf to the span writer.
+
+After a core reset, ``cmd_ready`` stays low until the first copy of the class
+map from the ring domain has reached the core (see Resets), so the first tile
+after a core reset is already written with the configured map.
+
+The walk
+~~~~~~~~
+
+A context fetches its root node and then walks the tree depth first, in
+quadrant order. For every node it fetches:
+
+* each FULL quadrant becomes one leaf (its x, y, size and the node's class),
+* each MIXED quadrant is visited later, in quadrant order,
+* EMPTY quadrants cost nothing.
+
+The walk ends when no MIXED quadrant is left to visit. A tile of n nodes costs
+exactly n fetches. The leaves of a tile reach the tile buffer in walk order,
+and the rows of a tile therefore do not depend on the order of its writes.
+
+Only the lane's oldest unfinished tile hands leaves to the span writer. A
+younger context fetches its root and walks on until it decodes a node that has
+leaves, and then holds that node until it is the oldest. A context also holds
+a node while the leaf queue lacks room for all its leaves. Held cycles are
+counted by the ``HOLD_L`` counter.
+
+The span writer writes a leaf of size s as s row writes of one 16-pixel word
+each. The first write to a word in a tile writes the whole word, with code 0
+outside the leaf, and later writes use a nibble mask, so pixels that no leaf
+covers read as code 0.
+
+Class map
+~~~~~~~~~
+
+The class map translates the 4-bit region class of a leaf into the 4-bit code
+written to its pixels. Entry c is the code for class c. The map is identity
+after a ring reset. It is written on the ring (``CLASS_MAP_LO`` and
+``CLASS_MAP_HI``) and copied into the core after every ring write to either
+register, after a ring reset and after a core reset. A leaf takes the core's
+copy as it stands when the span writer writes its rows. The host should
+change the map only while no tile is in flight: rows written during a copy
+can carry either map, and which one is free.
+
+Mask output
+~~~~~~~~~~~
+
+Each lane returns each tile as 32 rows, row 0 first, on its mask port, with
+``maskL_origin`` of the tile on every row and ``maskL_last`` on row 31. Pixel
+p of the row (0 to 31, left to right) is in bits 4p+3:4p of ``maskL_data``.
+With ``maskL_ready`` high a lane offers one row every two cycles. A lane
+returns its tiles in command order. The lanes are independent.
+
+Fetch arbitration and tile rate
+-------------------------------
+
+One node-store access is issued per core cycle. Lane L owns the cycles whose
+count modulo 4 is L, counted from the end of core reset. In each cycle the
+access goes to, in this order:
+
+#. a waiting load write,
+#. the owner lane's ready contexts, oldest first,
+#. the ready contexts of lanes L+1, L+2 and L+3 (modulo 4), in that lane
+   order and oldest first within a lane.
+
+A grant to another lane never moves the ownership. A context is ready when it
+has a fetch request waiting. The node-fetch loop, from a fetch's issue to the
+same context's next request, is four cycles without contention, so each lane
+returns one tile per 64 cycles while its walks need at most 16 fetches and 64
+row writes, all four lanes are loaded and the mask ports are ready. The tile
+rate holds for leaf bursts no longer than the leaf queue's depth (16).
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A load and a fetch of the same node
+     - The access granted first goes first. A fetch granted in a later cycle
+       than the load reads the new word, and a fetch granted earlier reads
+       the old one. Because a waiting load wins every slot, a fetch never
+       overtakes a load that was accepted before the fetch's context issued
+       its request. Whether a fetch already waiting reads the old or new
+       word is free.
+   * - Two contexts requesting in one cycle
+     - Decided by the arbitration order above.
+   * - Two contexts of one lane with leaves
+     - Only the oldest unfinished tile hands leaves to the writer, so tiles
+       complete in command order.
+   * - Writer and reader on one tile buffer
+     - Never at once. Each lane has two buffers. The reader owns one while
+       the writer fills the other, and they exchange buffers when the writer
+       has finished a tile and the reader has sent the last row of the
+       previous one.
+   * - Two commands for one lane
+     - Contexts are taken in arrival order. Tiles return in that order.
+   * - A ring access to a core register during a core reset
+     - The frame waits in the ring node and completes after the core reset
+       ends. A read then returns the value after reset.
+   * - A ring write to the class map during a copy
+     - A second copy follows, so the core ends with the last value written.
+
+Malformed input
+---------------
+
+No malformed input stops a walk or hangs a port. Each sets a sticky flag in
+``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Input
+     - Outcome
+     - Flag (``STATUS`` bit)
+   * - quadrant state 11
+     - the quadrant is treated as EMPTY
+     - ``RESERVED_STATE`` (0)
+   * - MIXED quadrant in a 2-pixel node
+     - the quadrant is treated as EMPTY
+     - ``MIXED_PIXEL`` (1)
+   * - child index past 2047 (first-child index plus rank of the MIXED
+       quadrant)
+     - that quadrant is treated as EMPTY
+     - ``CHILD_RANGE`` (2)
+   * - node bits 33:23 not zero
+     - the bits are ignored
+     - ``NODE_RESERVED`` (3)
+   * - ``cmd_data`` bits 63:37 not zero
+     - the bits are ignored
+     - ``COMMAND_RESERVED`` (4)
+   * - ``load_data`` bits 63:45 not zero
+     - the bits are ignored
+     - ``LOAD_RESERVED`` (5)
+
+A MIXED quadrant treated as EMPTY still counts in the rank of the MIXED
+quadrants after it, so the child indices of the other quadrants do not move.
+
+Register ring
+-------------
+
+The register ring is an 8-bit daisy chain of ring nodes on ``ring_clk``. The
+two blocks of the image computer share one ring, and each frame names its
+target by a hop count, so no block needs a strap pin.
+
+Frames
+~~~~~~
+
+A frame is six bytes on consecutive ring cycles with ``ring_in_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 3:0
+     - hop count
+   * - 0
+     - 4
+     - write (1) or read (0)
+   * - 0
+     - 5
+     - done, set by the node that carried out the access
+   * - 0
+     - 7:6
+     - reserved, zero
+   * - 1
+     - 7:0
+     - register address
+   * - 2 to 5
+     - 7:0
+     - data bits 7:0, 15:8, 23:16, 31:24
+
+A node receives a whole frame and then acts on it:
+
+* if done is set, it forwards the frame unchanged,
+* if the hop count is not zero, it forwards the frame with the hop count less
+  one,
+* otherwise it carries out the access, sets done, puts the register's value
+  into the data bytes of a read (a write's data bytes are forwarded
+  unchanged), and forwards the frame.
+
+A forwarded frame leaves ``ring_out_valid`` and ``ring_out_data`` as six
+consecutive bytes. It starts one ring cycle after the last byte arrived for
+an access to a ring-domain register or a frame that only passes, and after the
+core has answered for an access to a core register (about five ring cycles).
+A frame that arrives with valid falling before its sixth byte is dropped and
+sets ``ABORTED``. The node holds one frame that waits to be forwarded and
+receives the next one meanwhile. A frame completed while the previous one is
+still waiting is dropped and sets ``OVERRUN``, so the host sends one frame at a
+time and waits for it to return around the ring.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits. An address that is not listed reads as zero and
+ignores writes, and the frame still comes back done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x43520001
+     - block identification
+   * - 0x01
+     - ``CLASS_MAP_LO``
+     - RW
+     - 0x76543210
+     - codes of classes 0 to 7, class c in bits 4c+3:4c
+   * - 0x02
+     - ``CLASS_MAP_HI``
+     - RW
+     - 0xFEDCBA98
+     - codes of classes 8 to 15, class c in bits 4(c-8)+3:4(c-8)
+   * - 0x03
+     - ``RING_STATUS``
+     - W1C
+     - 0
+     - bit 0 ``OVERRUN``, bit 1 ``ABORTED``
+   * - 0x10
+     - ``STATUS``
+     - W1C
+     - 0
+     - sticky flags of malformed input, bits 5:0 (see Malformed input)
+   * - 0x11
+     - ``LOOP_WORST``
+     - RO, write clears
+     - 0
+     - bits 7:0, worst fetch loop in cycles (see below)
+   * - 0x20 + L
+     - ``TILES_L``
+     - RO
+     - 0
+     - tiles returned by lane L (row 31 transferred)
+   * - 0x24 + L
+     - ``FETCHES_L``
+     - RO
+     - 0
+     - node fetches issued for lane L
+   * - 0x28 + L
+     - ``HOLD_L``
+     - RO
+     - 0
+     - context cycles of lane L held for leaf-queue room or tile order
+
+``CLASS_MAP_LO``, ``CLASS_MAP_HI``, ``RING_STATUS`` and ``ID`` are in the ring
+domain and reset by the ring reset. The others are in the core domain and
+reset by the core reset. The counters wrap at 2^32.
+
+``LOOP_WORST`` is the largest value, over every fetch since it was last
+cleared, of the cycles from the fetch's issue (the cycle of its grant) to the
+same context's next request (the first cycle in which that request can be
+granted), less the cycles in which the context held its node. The first fetch
+of a tile, which follows a command and not a fetch, is not measured. It
+saturates at 255.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``core_clk``
+     - 0.943 ns
+     - 10 ns
+   * - ``pass_clk``
+     - 1.000 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+
+The three clocks are mutually asynchronous. Only two paths cross them, both
+between the ring and core domains: the class-map copy and the core register
+access. Each is a four-phase handshake through two-flop synchronizers, with
+the data held stable from request to acknowledge.
+
+Resets
+------
+
+Each domain has its own reset, asynchronous at the pin. A two-flop
+synchronizer of the domain's clock brings it in, and the logic is reset
+synchronously. The synchronized reset rises two to three edges after the pin
+falls and falls two to three edges after the pin rises. Every clock gate
+passes the clock while its domain is in reset, and every ready and valid at a
+port is low while the synchronized reset of the logic behind it is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Reset
+     - What it does
+     - Minimum length
+   * - ``core_rst_n``
+     - Empties the load and command ports, every context, leaf queue, span
+       writer, tile buffer state and mask output. Clears ``STATUS``,
+       ``LOOP_WORST`` and the counters, restarts the slot count, and sets the
+       core's class map to identity until the first copy from the ring
+       arrives. The node store and the ring domain keep their contents.
+     - 4 ``core_clk`` cycles
+   * - ``ring_rst_n``
+     - Clears the ring node (a frame in it is lost), ``RING_STATUS`` and the
+       handshakes' ring side, sets the class map to identity and starts a
+       copy of it to the core. Tiles in flight keep running.
+     - 4 ``ring_clk`` cycles
+   * - ``pass_rst_n``
+     - Clears both pass-through valid stages. The data stages are not reset.
+     - 4 ``pass_clk`` cycles
+
+The minimum length lets the two-flop synchronizer assert the domain's reset for
+at least one full edge. Every register of the domain takes its reset value at
+that edge, because every clock gate is open in reset, so no pipeline needs more
+than one edge. No handshake across clocks needs the reset to be longer: each
+side restarts its handshake from the other side's level after the reset ends,
+so a handshake cut by a reset of either side completes afterwards. The three
+resets can be applied in any order and overlap in any way.
+
+Transfers lost at a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Core reset: every tile whose last row has not been transferred when the
+  synchronized reset rises is lost, and no row of it appears after the reset.
+  Rows transferred before the synchronized reset rises are complete. A load
+  accepted six or more cycles before the synchronized reset rises is written,
+  and a later one may or may not be. After the reset, the host sends its lost
+  commands again.
+* Ring reset: the frame in the node, if any, is lost, and the host sends it
+  again.
+* Pass reset: the two words in the pass-through stages are lost.
+
+A port accepts a transfer in the first cycle after its synchronized reset
+falls: ``load_ready`` and ``cmd_ready`` (once the class map has arrived) rise
+in that cycle.
+
+Scan
+----
+
+Every flop is a scan flop. There are eight chains, 0 to 5 on ``core_clk``, 6
+on ``pass_clk`` and 7 on ``ring_clk``, from ``scan_in[k]`` to
+``scan_out[k]``. The chains invert, because the scan flops have only an
+inverted output. With ``scan_en`` high every clock gate is open, and the
+memories take no read or write. After scan patterns, reset every domain and
+load the node store again before functional use, because the register state
+is arbitrary. ``scan_out`` has no meaning while ``scan_en`` is low.

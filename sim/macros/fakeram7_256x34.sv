@@ -1,0 +1,24 @@
+// Node store bank model
+
+module fakeram7_256x34 (
+  output logic [33:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [33:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [33:0] mem [256];
+
+  // Read or write one word per enabled edge, output held otherwise
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -25,3 +25,6 @@ model = ["sim/macros/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[power]
+corner = "SS"

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. Each row below is a fault
+that a case showed, with the fix that the plan now carries and the test or run
+that covers it. Rows R1 to R8 come from the first review of the plan, and rows
+C1 to C3 from a second review of the same plan. The test names are the
+testbench's runs (``+test=NAME``) and the flow's stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A root with four EMPTY quadrants ends its walk with no leaf, so no
+       tile end reaches the writer and the lane returns one tile fewer than
+       it was sent.
+     - serious
+     - The last push of every walk carries tile end, and a walk whose last
+       node has no FULL quadrant pushes a tile-end record that writes no row.
+     - ``+test=empty`` (all-EMPTY tiles alone and between others) and the
+       all-EMPTY tiles of ``+test=workload``
+   * - R2
+     - Clearing each word behind the reader holds the single write port for
+       one cycle per exchange, so an all-FULL tile of 64 writes runs at 64.5
+       cycles.
+     - serious
+     - 64 written-word flags per buffer replace the clear. The first write
+       to a word in a tile writes the whole word, and the reader returns zero
+       for words whose flag is clear.
+     - ``+test=workload`` with all-FULL tiles, ``tile_interval_cycles``
+       printed with two decimals
+   * - R3
+     - A synchronous reset never reaches registers behind a closed clock
+       gate, so a leaf queue with five entries keeps them through a core
+       reset.
+     - serious
+     - ``clock_gate`` opens its clock while its domain's synchronized reset
+       is asserted.
+     - ``+test=reset`` (core reset in mid-traffic with a part-full leaf
+       queue), four-state reset simulation
+   * - R4
+     - Four lanes of tile buffers stacked north to south need 112 um, more
+       than the outline's height.
+     - serious
+     - The tile buffers stand in two rows of four, lanes 0 and 1 on the north
+       edge and lanes 2 and 3 on the south edge.
+     - floorplan stage and the floorplan check in CI
+   * - R5
+     - A registered ready stays high for the first cycle of the internal
+       reset, so the host completes a transfer that the reset then discards.
+     - moderate
+     - Every registered ready and valid at a port is gated by the
+       synchronized reset, and the specification states which transfers in
+       flight are lost.
+     - ``+test=reset`` (core reset asserted in each cycle of a load, a
+       command and a mask transfer)
+   * - R6
+     - A work-conserving round-robin over the lanes lets younger contexts
+       take the slots of the lanes' oldest contexts, and a 16-fetch walk has
+       no slack at 64 cycles.
+     - moderate
+     - Lane L owns the cycles whose count modulo 4 is L, and a grant to
+       another lane never moves the ownership.
+     - ``+test=slots`` (lane 1 with one-fetch tiles beside 16-fetch tiles,
+       bursts of commands)
+   * - R7
+     - The static IR-drop target had no power total and no feed model
+       behind it.
+     - moderate
+     - A 48 mW estimate and a feed model of one VDD and one VSS bump every
+       50 um on each rail, each fed over the M9 straps under its 16 um pad.
+     - IR run of ``signoff`` with the feed points as ``power.sources``
+   * - R8
+     - Scan shift drives random values onto the macros' enables and writes
+       about 300 random words into the node store.
+     - minor
+     - The macro wrappers hold chip and write enables low while ``scan_en``
+       is high, and every domain is reset and the node store reloaded after
+       scan.
+     - ``+test=ring`` (``scan_en`` raised in idle, node store checked after),
+       scan shift simulation on the final netlist
+   * - C1
+     - After a core reset alone, the core's class map is identity until the
+       ring has copied its map again, 20 to 35 core cycles later, so the
+       first rows of a tile sent at once carry the unmapped code.
+     - serious
+     - ``cmd_ready`` stays low after a core reset until the first class-map
+       copy has reached the core.
+     - ``+test=reset`` (class 3 mapped to 7, core reset, command in the first
+       cycle that ``cmd_ready`` allows, every row checked for 7)
+   * - C2
+     - Static IR drop judged at the typical corner (0.70 V) passes at 3.0%
+       on a grid that reaches about 3.5% at the slow corner's 0.63 V, where
+       the macros still take their specified power.
+     - moderate
+     - The IR run takes its power at the slow corner, where the
+       specification sets the target.
+     - IR run of ``signoff`` with ``power.corner`` set to the slow corner
+   * - C3
+     - A tile of 3 fetches and 64 row writes whose walk ends on an all-EMPTY
+       node needs a tile-end record after its last leaf, so the writer takes
+       65 cycles and repeated tiles run at 65.
+     - serious
+     - The span writer retires a waiting tile-end record in the same cycle
+       as the last row write of the leaf before it.
+     - ``+test=workload`` (the 64-write tile that ends on an all-EMPTY node,
+       repeated)

@@ -10,11 +10,14 @@
     "rtl/load_port.sv",
     "rtl/command_port.sv",
     "rtl/stack_ram.sv",
+    "rtl/walk_context.sv",
     "rtl/walker.sv",
     "rtl/leaf_queue.sv",
     "rtl/span_writer.sv",
     "rtl/tile_ram.sv",
+    "rtl/origin_fifo.sv",
     "rtl/mask_reader.sv",
+    "rtl/mask_output.sv",
     "rtl/lane.sv",
     "rtl/ring_node.sv",
     "rtl/ring_bridge.sv",
@@ -23,28 +26,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pass_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pass_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "pass_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pass_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "care_raster_tb",
-    "files": ["model/care_raster_model.sv", "tb/care_raster_tb.sv"],
+    "files": [
+      "model/care_raster_model.sv",
+      "tb/care_raster_tb_pkg.sv",
+      "tb/care_raster_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=slots",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=empty",
+      "+test=scan"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/care_raster_model.sv",
-  "macros": ["fakeram7_256x34", "fakeram7_64x28", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_64x28",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/care_raster_func.sdc"]},
-  "goal": {"figure": "bench_tile_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/care_raster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -131,7 +131,8 @@ a rising edge of the port's clock at which both valid and ready are high.
 Outputs that are not valid (``maskL_data``, ``maskL_origin``, ``maskL_last``
 while ``maskL_valid`` is low, ``ring_out_data`` while ``ring_out_valid`` is
 low and ``pass_out_data`` while ``pass_out_valid`` is low) hold no meaning.
-They are still deterministic after reset.
+The mask and ring outputs are known after reset. The pass-through data stages
+take no reset, so ``pass_out_data`` is unknown until the first word has passed.
 
 Node format
 -----------
@@ -229,9 +230,10 @@ Normal operation
 Loading the node store
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``load_ready`` is high while the load port has room. The load port holds two
-transfers. Each load waits for a node-store slot, and a waiting load takes the
-next slot before any fetch, so loads during tile traffic cost tile rate. The
+``load_ready`` is high whenever the core is out of reset. The load port holds
+one transfer, and a waiting load takes the next node-store slot before any
+fetch, so the port accepts one load per cycle and loads during tile traffic
+cost tile rate. The
 node store keeps its contents through every reset and through scan shift.
 
 Tile commands
@@ -311,7 +313,7 @@ has a fetch request waiting. The node-fetch loop, from a fetch's issue to the
 same context's next request, is four cycles without contention, so each lane
 returns one tile per 64 cycles while its walks need at most 16 fetches and 64
 row writes, all four lanes are loaded and the mask ports are ready. The tile
-rate holds for leaf bursts no longer than the leaf queue's depth (16).
+rate holds for leaf bursts no longer than the leaf queue's depth (24).
 
 Where requests meet
 -------------------

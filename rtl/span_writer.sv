@@ -1,0 +1,177 @@
+// Span writer
+
+module span_writer (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic [18:0] head,
+  input  logic        head_valid,
+  input  logic [18:0] second,
+  input  logic        second_valid,
+  output logic [1:0]  pop_count,
+
+  input  logic [63:0] class_map,
+
+  input  logic        exchange,
+  output logic        finishing,
+  output logic        buffer,
+  output logic [63:0] read_flags,
+
+  output logic [1:0]  write_enable,
+  output logic [5:0]  write_address,
+  output logic [63:0] write_data,
+  output logic [63:0] write_mask
+);
+
+  logic        current_valid;
+  logic [18:0] current;
+  logic [3:0]  row;
+  logic        waiting;
+  logic        fresh;
+  logic [1:0][63:0] written;
+
+  // Record fields
+  logic       blank;
+  logic       last;
+  logic [3:0] region;
+  logic [2:0] level;
+  logic [4:0] y;
+  logic [4:0] x;
+
+  assign blank = current[18];
+  assign last = current[17];
+  assign region = current[16:13];
+  assign level = current[12:10];
+  assign y = current[9:5];
+  assign x = current[4:0];
+
+  // Finish the record on its last row, and close the tile with a blank record behind it
+  logic active;
+  logic last_row;
+  logic closing;
+  logic done;
+  logic retire;
+  logic write;
+  logic merge;
+  logic take;
+  logic load;
+
+  assign active = current_valid & ~waiting;
+  assign last_row = blank | (row == (4'hF >> level));
+  assign closing = head_valid & head[18] & ~last;
+  assign done = active & last_row;
+  assign retire = done & (last | closing);
+  assign write = active & ~blank;
+  assign merge = done & closing;
+  assign take = ~current_valid | done;
+  assign load = take & (merge ? second_valid : head_valid);
+  assign pop_count = ~take ? 2'd0 : (merge ? {second_valid, ~second_valid} : {1'b0, head_valid});
+
+  // Step through the rows of the record
+  logic [3:0] next_row;
+
+  assign next_row = done ? 4'd0 : (write ? row + 4'd1 : row);
+
+  logic current_clk;
+
+  clock_gate u_current_gate (
+    .clk     (clk),
+    .enable  (load),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= merge ? second : head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_valid <= 1'b0;
+      row <= 4'd0;
+      waiting <= 1'b0;
+      buffer <= 1'b0;
+    end else begin
+      current_valid <= load | (current_valid & ~done);
+      row <= next_row;
+      waiting <= (waiting | retire) & ~exchange;
+      buffer <= buffer ^ exchange;
+    end
+  end
+
+  assign finishing = retire | waiting;
+
+  // Form the row write
+  logic [3:0]  code;
+  logic [3:0]  care;
+  logic [15:0] covered;
+
+  assign code = class_map[4*region +: 4];
+  assign care = ~(4'hF >> level);
+  assign write_address = {y | {1'b0, row}, x[4]};
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      covered[p] = ((4'(p) ^ x[3:0]) & care) == 4'd0;
+      write_data[4*p +: 4] = covered[p] ? code : 4'd0;
+      write_mask[4*p +: 4] = (covered[p] | fresh) ? 4'hF : 4'd0;
+    end
+  end
+
+  // Look up the next cycle's word one cycle ahead, to keep the mark lookup off the macro pins.
+  // A write to that same word in this cycle, and a buffer swap, are taken into account.
+  logic [4:0]  next_y;
+  logic        next_right;
+  logic [5:0]  next_address;
+  logic        next_marked;
+  logic [63:0] writer_marks;
+
+  assign next_y = ~load ? y : (merge ? second[9:5] : head[9:5]);
+  assign next_right = ~load ? x[4] : (merge ? second[4] : head[4]);
+  assign next_address = {next_y | {1'b0, next_row}, next_right};
+  assign writer_marks = buffer ? written[1] : written[0];
+  assign next_marked = writer_marks[next_address];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh <= 1'b1;
+    end else begin
+      fresh <= exchange | ~(next_marked | (write & (write_address == next_address)));
+    end
+  end
+
+  assign write_enable[0] = write & ~buffer;
+  assign write_enable[1] = write & buffer;
+
+  // Mark written words, and clear a buffer's marks when it comes back from the reader
+  for (genvar b = 0; b < 2; b++) begin : g_written
+    logic        clear;
+    logic        mark_clk;
+    logic [63:0] marks;
+
+    assign clear = exchange & (buffer != 1'(b));
+
+    clock_gate u_mark_gate (
+      .clk     (clk),
+      .enable  (write_enable[b] | clear),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .gclk    (mark_clk)
+    );
+
+    always_ff @(posedge mark_clk) begin
+      if (rst | clear) begin
+        marks <= 64'd0;
+      end else begin
+        marks[write_address] <= 1'b1;
+      end
+    end
+
+    assign written[b] = marks;
+  end
+
+  assign read_flags = buffer ? written[0] : written[1];
+
+endmodule

@@ -1,0 +1,341 @@
+Care-area rasterizer floorplan and flow
+=======================================
+
+The block is one flat placement of about 38,000 cells and 20 SRAM macros on
+ASAP7. Data flows west to east: the host ports and the node store sit in the
+west, the four walkers in the middle, the tile buffers and the mask ports in
+the east. The 512-bit image bus crosses from the north edge to the south edge
+on M7 and touches none of the rasterizer's logic. This guide tells you how the
+flow builds the block up to placement, and where each size and margin comes
+from. The floorplan follows *Care-area rasterizer architecture, Floorplan*.
+
+Running the flow
+----------------
+
+You run every stage from the repository's root with make. Each stage reads
+the previous stage's result and writes ``build/care_raster/N_STAGE.odb`` (the
+netlist for synthesis), its log under ``build/care_raster/logs`` and its
+reports under ``build/care_raster/reports``. The placement stage also draws
+``reports/4_place.png`` (macros red, flops blue, buffers orange, other logic
+green), which you should look at after every change to the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Result
+   * - ``make platform``
+     - run-time copy of the ASAP7 platform in ``build/platform/asap7``
+   * - ``make synth``
+     - ``1_synth.v`` and its cell count
+   * - ``make floorplan``
+     - ``2_floorplan.odb``: outline, macros, pins, taps and power grid
+   * - ``make scan``
+     - ``3_scan.odb``: every flop a scan flop
+   * - ``make place``
+     - ``4_place.odb``, placed timing of both modes and ``4_place.png``
+   * - ``make check-floorplan``
+     - the floorplan and scan checks on the placed database
+   * - ``make check-floorplan-selftest``
+     - the same checks on damaged copies, which must fail
+   * - ``make test-withdrawn-macro``
+     - shows that a netlist with the withdrawn RAM cannot be built
+
+A stage runs again only when the content of one of its inputs has changed
+(the scripts, the constraints, the previous result, the sources), so touching
+a file does nothing. The checksums are kept in ``build/care_raster/stamps``.
+``THREADS`` sets the thread count of every tool (default 4, at most 8). The
+sources are the files that ``design.json`` lists, and you can name others with
+``RTL_FILES``.
+
+Platform
+--------
+
+``flow/setup_platform.sh`` copies the kit's ASAP7 platform into
+``build/platform/asap7`` and deletes the LEF, Liberty and model of the
+withdrawn ``fakeram7_2048x39`` from the copy, with its entry in the RAM
+generator's list. It fails if any file of the copy still names it. Synthesis
+and linking read every RAM that the copy offers, so a design that uses the
+withdrawn RAM stops with an unknown module in synthesis and with ORD-2013 at
+linking. The copy also holds a second view of each of the three macros under
+its own library name, because the fast corner needs the macros' single typical
+view and a timer session loads each library name once.
+
+Synthesis
+---------
+
+Yosys reads the sources with ``read_slang``, maps them flat to LVT cells of the
+SS Liberty and runs ABC with a delay target of 943 ps. Flops map to DFFHQN
+only, because DFFHQx4 has no scan twin. Each register is named after its net
+inside its own module before the design is flattened, so a synchronizer's
+first stage is always ``..._sync.stage1_reg`` and a reset synchronizer's
+``..._reset.stage1_reg``. The constraints and the chain stitching find them by
+these names.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist for 53% starting utilization at
+an aspect ratio of 1.6. The scan swap replaces each DFFHQNx1 (0.2916 um2) by
+an SDFHx1 (0.3645 um2), so the netlist's flop count gives the growth. The
+script prints this derivation, which for the current netlist reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - standard cells after synthesis
+     - 5,244.9 um2
+   * - scan growth, 8,566 flops x 0.0729 um2
+     - 624.5 um2
+   * - macros, 8 x 375.1 + 4 x 87.8 + 8 x 234.1
+     - 5,224.2 um2
+   * - core area, sum / 0.53
+     - 20,931 um2
+   * - core, height rounded up to rows of 0.27 um
+     - 183.168 x 114.480 um
+   * - starting utilization
+     - 52.90%
+
+The die adds 1.08 um (four rows) on every side, so the die is 185.328 x
+116.640 um. The macro arrangement needs 2 x 42 um of bank rows and a channel
+of at least 12 um between them, so the floorplan stops if the core is lower
+than about 104 um.
+
+Every macro is placed with its lower-left corner on the 0.054 um site grid in
+x and on a 2.16 um grid in y, the least common multiple of the 0.27 um row
+and the 0.048 um M4 track pitch, so the rows line up and the macros' M4 pins
+lie on tracks. Each macro has a 1 um keep-out: the rows are cut around it and
+a placement blockage covers it. The macros are found by master name and sorted
+by instance name, so bank b, lane L and its two buffers take their places
+without any instance path in the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Margin or channel
+     - Width
+     - Reason
+   * - host strip, west
+     - 12.0 um
+     - load and command skid buffers, ring node, next to their pins
+   * - bank pair channel
+     - 6.48 um
+     - each pair puts 2 x 79 pins into it, and the RAM inputs need about five
+       hold buffers each (about 35 um2 a pair), which the 4.5 um of rows
+       between the keep-outs hold at under 20% density
+   * - channel between bank rows
+     - 22.80 um
+     - arbiter, issue register and bank select, about 450 um2 on 51 um of
+       width, near 40% density
+   * - north and south strips
+     - 4.44 and 3.24 um
+     - the two pass-through stages, 513 flops of 0.365 um2 along each edge
+       (nominal 4.32 um, moved by the 2.16 um grid)
+   * - walker gap
+     - 8.64 um
+     - node registers and decode between the bank select and the stacks
+   * - lane channel
+     - 10.8 um
+     - span writer and mask reader between a lane's two buffers
+   * - gap between lanes
+     - 6.48 um
+     - leaf queue and writer of the neighbouring lane
+   * - mask strip, east
+     - 16.2 um
+     - 4 x 155 mask output registers and their port buffers
+
+The resulting macro positions (lower-left corners in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Macros
+     - Orientation
+     - Position
+   * - banks 0 and 2, north row
+     - MY
+     - (13.068, 69.120), (39.420, 69.120)
+   * - banks 1 and 3, north row
+     - R0
+     - (28.458, 69.120), (54.810, 69.120)
+   * - banks 4 to 7, south row
+     - MY, R0
+     - as above at y = 4.320
+   * - stack RAM of lanes 0 to 3
+     - R0
+     - x = 72.360, y = 97.200, 69.120, 38.880, 10.800 (one in each quarter
+       of the height, lane 0 north)
+   * - buffers of lanes 0 and 1
+     - MY, R0
+     - (106.488, 82.080), (125.658, 82.080), (140.508, 82.080),
+       (159.678, 82.080)
+   * - buffers of lanes 2 and 3
+     - MY, R0
+     - as above at y = 4.320
+
+Each pair is mirrored so that the pins of both macros (all on the west edge
+in R0) face the channel between them.
+
+The pins are placed by name pattern, spread evenly and snapped to tracks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 14 26
+
+   * - Edge
+     - Ports, in order
+     - Layers
+     - Pitch
+   * - west
+     - ring, load, ``core_clk``, ``core_rst_n``, command, scan (north to
+       south)
+     - M4, M6
+     - 171 pins, 0.669 um
+   * - east
+     - ``maskL_*`` in four bands of 28.62 um, lane 0 north
+     - M4, M6
+     - 155 pins a band, 0.185 um
+   * - north
+     - ``pass_in_data[255:0]``, ``pass_in_valid``, ``pass_clk``,
+       ``pass_rst_n``, ``pass_in_data[511:256]``
+     - M7
+     - 515 places, 0.356 um
+   * - south
+     - ``pass_out_data`` and ``pass_out_valid``, each below its input
+     - M7
+     - the north edge's places
+
+Tap cells (``TAPCELL_ASAP7_75t_L``) go in every row at most 25 um apart and at
+the end of every row segment, so short segments beside the macros get their
+taps too.
+
+The power grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6
+straps (0.288 um, 5.4 um pitch) over the whole core and the macros, M7 straps
+(0.544 um, 10.8 um pitch) that carry the M6 straps to the mesh, and an M8 and
+M9 mesh (1.6 um, 10.8 um pitch) with the supply pins on M9. A macro grid joins
+each macro's M4 supply bars to the M5 straps over it. The M6 to M7 cuts use a
+cut pitch of 0.34 by 0.08 um and the M8 to M9 cuts 0.114 um, since pdngen's
+default arrays break the via spacing rules there. M8 and M9 get a resistance
+with ``set_layer_rc``, since the platform leaves them at zero.
+``check_power_grid`` must find VDD and VSS fully connected.
+
+Scan
+----
+
+``flow/scan.tcl`` replaces every DFFHQNx1, x2 or x3 by the SDFH flop of the
+same drive and Vt, with SE on ``scan_en``. Until the chains are stitched, SI
+takes the flop's own D, so that no tie net spans the block. The stage records
+the starting cell area in the database for the floorplan check.
+
+Placement
+---------
+
+Placement is timing driven with the flow's constraints, in which ``scan_en``
+is free so that shift paths take part in repair. After global placement the
+chains are stitched by location: chains 0 to 5 take the ``core_clk`` flops in
+six bands from north to south, chain 6 the ``pass_clk`` flops and chain 7 the
+``ring_clk`` flops. Each chain runs east along the upper half of its band and
+back along the lower half, so both of its ends lie near the west edge. A
+synchronizer's second stage always follows its first stage on the chain, so a
+first stage drives nothing but its second stage and no chain ends on one.
+Then the ports are buffered, slew and capacitance are repaired, and the cells
+are legalized.
+
+The placed timing is reported for both sign-off modes, setup at SS and hold at
+FF, with ideal clocks and estimated wires, in
+``reports/4_place_summary_MODE.txt`` and, path by path,
+``reports/4_place_timing_MODE.txt``. Hold is repaired after the clock tree,
+so negative hold here is expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Clock
+     - Setup WNS, SS
+     - Hold WNS, FF
+     - Target after placement
+   * - func
+     - ``core_clk``
+     - +21.2 ps
+     - -8.7 ps
+     - setup at least -47 ps
+   * - func
+     - ``pass_clk``
+     - +256.4 ps
+     - -2.4 ps
+     - setup met
+   * - func
+     - ``ring_clk``
+     - +809.3 ps
+     - +13.7 ps
+     - setup met
+   * - shift
+     - all three
+     - +810.1 ps or more
+     - +9.7 ps or more
+     -
+
+Of the 38,406 placed cells, 96.8% are LVT, 3.2% RVT and none SLVT, against the
+specification's limit of 32% SLVT. The macros have typical views only, so
+every figure that passes through a macro is an estimate. Note that in shift
+mode OpenSTA passes no clock through an ICG whose SE is held at 1, so the
+registers behind clock gates are unclocked in the shift report (11,161
+endpoints), although sign-off times them.
+
+Checks
+------
+
+``flow/check_floorplan.tcl`` holds the placed database and
+``flow/settings.tcl`` to the floorplan and scan targets. It runs every check,
+prints PASS or FAIL for each, and exits with an error if any failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - utilization
+     - starting utilization 53% within 1 point
+   * - aspect
+     - core aspect ratio 1.6 within 1%
+   * - macros
+     - 8 + 4 + 8 macros, each R0 or MY, fixed, on the grid, inside the core
+       with its keep-out, none overlapping
+   * - keepouts
+     - no standard cell inside a macro's keep-out
+   * - pins
+     - every pin on its edge by name, on M4 or M6 (west, east) or M7 (north,
+       south), each mask pin in its lane's band, each ``pass_in`` bit above
+       its ``pass_out`` bit
+   * - layers
+     - top signal layer at most M7 and top supply layer M9 in the settings,
+       no pin or signal wire above M7
+   * - scan_flops
+     - every flop an SDFH flop with SE on ``scan_en``
+   * - chains
+     - 8 chains from ``scan_in[i]`` to ``scan_out[i]``, each on its own
+       clock, together holding every scan flop, none ending on a
+       synchronizer's first stage
+   * - taps
+     - every cell within 30 um of a tap along both of its wells
+
+``make check-floorplan-selftest`` runs the checks on the placed database and
+on three damaged inputs (a bank turned R180, ``load_valid`` moved to the east
+edge, and a settings copy with M8 as the top signal layer), each of which must
+fail on its own check.
+
+Not yet covered
+---------------
+
+The flow stops after placement. Clock tree, hold repair, routing and the
+final reports are not written yet, so no figure here comes from extracted
+parasitics. The chains' shift has not been simulated.

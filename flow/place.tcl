@@ -1,0 +1,69 @@
+# Placement
+
+source flow/settings.tcl
+source flow/load.tcl
+set_thread_count $thread_count
+
+read_platform_lefs
+read_corners
+read_stage $result_dir/3_scan.odb
+read_sdc constraints/care_raster_flow.sdc
+set_layer_parasitics
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# Keep repair to the cells that the flow allows
+set dont_use {}
+foreach pattern $dont_use_cells {
+    lappend dont_use {*}[get_lib_cells -quiet */$pattern]
+}
+set_dont_use $dont_use
+
+# Check the constraints before spending time on them
+set setup_report $result_dir/reports/4_check_setup.txt
+check_setup -verbose > $setup_report
+if {[file size $setup_report] > 0} {
+    puts [read [open $setup_report]]
+    error "place: check_setup found problems, see $setup_report"
+}
+
+# Place globally, timing driven
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location
+source flow/stitch.tcl
+stitch_scan_chains $scan_chains $sync_first_stage_pattern
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Connect the supplies of the cells that placement added, and stop on any left open
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies > 0} {
+    error "place: $open_supplies supply pins are unconnected"
+}
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+write_db $result_dir/4_place.odb
+puts "place: wrote $result_dir/4_place.odb"
+
+# Boxes for the layout picture
+source flow/layout_boxes.tcl
+write_layout_boxes $result_dir/reports/4_place_boxes.txt

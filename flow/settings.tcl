@@ -1,0 +1,82 @@
+# Flow settings
+
+set design_name care_raster
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "build/platform/asap7"}]
+set result_dir [expr {[info exists ::env(RESULT_DIR)] ? $::env(RESULT_DIR) : "build/care_raster"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+if {$thread_count > 8} {
+    error "settings: THREADS=$thread_count, at most 8 are allowed"
+}
+
+# Libraries
+set lib_dir $platform_dir/lib/NLDM
+set main_vt L
+set repair_vts {L R SL}
+set macro_masters {fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64}
+
+# Return the standard-cell Liberty files of one corner (SS, TT or FF) and some Vt flavours
+proc liberty_files {corner vts} {
+    global lib_dir
+    set files {}
+    foreach vt $vts {
+        set tag [dict get {L LVT R RVT SL SLVT} $vt]
+        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            set file $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_$release
+            if {![file exists $file]} {
+                error "settings: $file is missing"
+            }
+            lappend files $file
+        }
+    }
+    return $files
+}
+
+# Every RAM that the platform copy offers, so that the withdrawn one is unknown only because the copy lacks it
+proc platform_rams {} {
+    global platform_dir
+    set names {}
+    foreach lef [glob -nocomplain $platform_dir/lef/fakeram*.lef $platform_dir/lef/fakeregfile*.lef] {
+        lappend names [file rootname [file tail $lef]]
+    }
+    return [lsort $names]
+}
+
+# The macros have one typical view, copied under another library name for the fast corner
+proc macro_liberty_files {{corner SS}} {
+    global lib_dir macro_masters
+    set suffix [expr {$corner eq "FF" ? "_fast" : ""}]
+    set files {}
+    foreach master $macro_masters {
+        lappend files $lib_dir/$master$suffix.lib
+    }
+    return $files
+}
+
+# Synthesis
+set clock_period_ps 943
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+
+# Floorplan
+set target_utilization 0.53
+set aspect_ratio 1.6
+set die_margin_um 1.08
+set macro_halo_um 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance_um 25
+
+# Scan
+set flop_to_scan {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_count 8
+set scan_chains {core_clk {0 1 2 3 4 5} pass_clk 6 ring_clk 7}
+set sync_first_stage_pattern *stage1_reg
+
+# Routing layers
+set signal_layer_bottom M2
+set signal_layer_top M7
+set clock_layer_bottom M4
+set supply_layer_top M9
+
+# Placement
+set place_density 0.62

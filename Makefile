@@ -68,3 +68,36 @@ test-withdrawn-macro: synth
 
 clean-flow:
 	rm -rf $(RESULT_DIR) $(PLATFORM_DIR)
+
+# Continuous integration: bench and mutants, the flow through placement, early sign-off, own checks
+.PHONY: ci ci-bench ci-early four-state four-state-selftest vt-mix
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/4_place.odb --out build/signoff/ci_early
+
+four-state: synth
+	tests/four_state.sh $(RESULT_DIR)/1_synth.v build/four_state
+
+# The check must fail when the ring domain never sees its reset
+four-state-selftest: synth
+	! tests/four_state.sh $(RESULT_DIR)/1_synth.v build/four_state_selftest +skip_ring_reset
+
+vt-mix: place
+	VT_MIX_ODB=$(RESULT_DIR)/4_place.odb $(OPENROAD) tests/vt_mix.tcl
+
+ci:
+	$(MAKE) ci-bench
+	$(MAKE) place
+	$(MAKE) ci-early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest
+	$(MAKE) test-withdrawn-macro
+	$(MAKE) four-state
+	$(MAKE) four-state-selftest
+	$(MAKE) vt-mix
+	@echo "ci: all checks passed"

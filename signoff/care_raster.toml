@@ -28,3 +28,35 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 
 [power]
 corner = "SS"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches eight chains by location after placement"
+
+# Resets are asynchronous at the pins and enter through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "pass_rst_n"]
+modes = ["func"]
+reason = "each domain's reset pin goes only into the first stage of its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "pass_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are chain members and the reset pins are held by the tester"
+
+# Handshake levels between the ring and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.copy_request*", "u_ring_bridge.access_request*", "u_ring_bridge.copy_acknowledge*", "u_ring_bridge.access_acknowledge*", "u_ring_bridge.config_needed*"]
+reason = "four-phase request and acknowledge levels and the core's copy request, each through a two-flop sync_bit"
+
+# Words held stable from request to acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.copy_data*", "u_ring_bridge.read_hold*", "u_ring_node.frame_address*", "u_ring_node.frame_data*", "u_ring_node.frame_header*"]
+reason = "held from request to acknowledge; the receiving side loads them only after its synchronized request or acknowledge"

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at SS for
+``core_clk`` in mode ``func``, hold is the worst hold slack at FF, overflow is
+global routing's, DRC is the router's violation count, and area is the
+standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - ``62d6ad5``
+     - placement
+     - +21.2
+     - 0.0
+     - -8.7 (not repaired)
+     - not run
+     - not run
+     - 5,834
+     - r01_place.rst

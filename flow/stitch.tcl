@@ -93,6 +93,10 @@ proc connect_chain {index flops} {
                 odb::dbInst_destroy [$iterm getInst]
             }
             odb::dbNet_destroy $tie_net
+        } else {
+            # Rename a tie net that still has loads, because a net that keeps the port's
+            # name is written out as the port's bit and gives it a second driver
+            $tie_net rename "scan_tie_low_$index"
         }
     }
 }

@@ -240,11 +240,12 @@ Tile commands
 ~~~~~~~~~~~~~
 
 Each lane has four tile contexts. A command goes to the lane that its bits 1:0
-name and takes that lane's free contexts in arrival order. The command port holds two
-commands, and ``cmd_ready`` is low while it holds two. The command at its head
-waits while its lane has no free context, which also blocks the command behind
-it. A context becomes
-free when its walk has handed its last leaf to the span writer.
+name and takes that lane's free contexts in arrival order. A lane holds at most
+four tiles, each from its command until the reader has read the tile's last
+word from its tile buffer, and a context is free while the lane holds fewer
+than four. The command port holds two commands, and ``cmd_ready`` is low while
+it holds two. The command at its head waits while its lane holds four tiles,
+which also blocks the command behind it.
 
 After a core reset, ``cmd_ready`` stays low until the first copy of the class
 map from the ring domain has reached the core (see Resets), so the first tile

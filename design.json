@@ -68,13 +68,14 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=slots",
+      "+test=stall",
       "+test=malformed",
       "+test=core_reset",
       "+test=ring_reset",

@@ -241,9 +241,10 @@ Tile commands
 
 Each lane has four tile contexts. A command goes to the lane that its bits 1:0
 name and takes that lane's free contexts in arrival order. A lane holds at most
-four tiles, each from its command until the reader has read the tile's last
-word from its tile buffer, and a context is free while the lane holds fewer
-than four. The command port holds two commands, and ``cmd_ready`` is low while
+four tiles, each from its command until row 31 of the tile is first offered on
+the mask port, and a context is free while the lane holds fewer than four.
+Behind a stalled mask port a lane therefore takes four tiles, and the command
+port then fills. The command port holds two commands, and ``cmd_ready`` is low while
 it holds two. The command at its head waits while its lane holds four tiles,
 which also blocks the command behind it.
 
@@ -262,14 +263,16 @@ quadrant order. For every node it fetches:
 * EMPTY quadrants cost nothing.
 
 The walk ends when no MIXED quadrant is left to visit. A tile of n nodes costs
-exactly n fetches. The leaves of a tile reach the tile buffer in walk order,
-and the rows of a tile therefore do not depend on the order of its writes.
+exactly n fetches. The leaves of a tile never overlap, and the first write to
+a word fills it, so the rows of a tile do not depend on the order of its
+writes.
 
 Only the lane's oldest unfinished tile hands leaves to the span writer. A
 younger context fetches its root and walks on until it decodes a node that has
 leaves, and then holds that node until it is the oldest. A context also holds
-a node while the leaf queue lacks room for all its leaves. Held cycles are
-counted by the ``HOLD_L`` counter.
+a node while the leaf queue lacks room for all its leaves. The last node of a
+walk counts as having at least one leaf, its tile-end record, for both rules.
+Held cycles are counted by the ``HOLD_L`` counter.
 
 The span writer writes a leaf of size s as s row writes of one 16-pixel word
 each. The first write to a word in a tile writes the whole word, with code 0
@@ -294,8 +297,11 @@ Mask output
 Each lane returns each tile as 32 rows, row 0 first, on its mask port, with
 ``maskL_origin`` of the tile on every row and ``maskL_last`` on row 31. Pixel
 p of the row (0 to 31, left to right) is in bits 4p+3:4p of ``maskL_data``.
-With ``maskL_ready`` high a lane offers one row every two cycles. A lane
-returns its tiles in command order. The lanes are independent.
+With ``maskL_ready`` high a lane offers one row every two cycles. Each offer
+holds ``maskL_valid`` high for one cycle, and a row that is not taken in that
+cycle is offered again two cycles later, so ``maskL_valid`` can fall without a
+transfer. A lane returns its tiles in command order. The lanes are
+independent.
 
 Fetch arbitration and tile rate
 -------------------------------
@@ -340,7 +346,7 @@ Where requests meet
    * - Writer and reader on one tile buffer
      - Never at once. Each lane has two buffers. The reader owns one while
        the writer fills the other, and they exchange buffers when the writer
-       has finished a tile and the reader has sent the last row of the
+       has finished a tile and the reader has read the last word of the
        previous one.
    * - Two commands for one lane
      - Contexts are taken in arrival order. Tiles return in that order.
@@ -510,9 +516,8 @@ reset by the core reset. The counters wrap at 2^32.
 ``LOOP_WORST`` is the largest value, over every fetch since it was last
 cleared, of the cycles from the fetch's issue (the cycle of its grant) to the
 same context's next request (the first cycle in which that request can be
-granted), less the cycles in which the context held its node. The first fetch
-of a tile, which follows a command and not a fetch, is not measured. It
-saturates at 255.
+granted), less the cycles in which the context held its node. The time from a
+command to the root's request is not measured. It saturates at 255.
 
 Clocks
 ------
@@ -533,10 +538,13 @@ Clocks
      - 10 ns
      - 10 ns
 
-The three clocks are mutually asynchronous. Only two paths cross them, both
-between the ring and core domains: the class-map copy and the core register
-access. Each is a four-phase handshake through two-flop synchronizers, with
-the data held stable from request to acknowledge.
+The three clocks are mutually asynchronous. Only the ring and core domains
+exchange signals: the class-map copy and the core register access, each a
+four-phase handshake through two-flop synchronizers with the data held stable
+from request to acknowledge, and the core's level that asks for a first copy
+after a core reset, through a two-flop synchronizer. The core keeps each
+acknowledge through a core reset, so a word that the ring is taking never
+changes under it.
 
 Resets
 ------
@@ -545,8 +553,10 @@ Each domain has its own reset, asynchronous at the pin. A two-flop
 synchronizer of the domain's clock brings it in, and the logic is reset
 synchronously. The synchronized reset rises two to three edges after the pin
 falls and falls two to three edges after the pin rises. Every clock gate
-passes the clock while its domain is in reset, and every ready and valid at a
-port is low while the synchronized reset of the logic behind it is high.
+passes the clock while its domain is in reset, except those of the words held
+for a crossing (the copied class map, the read word and the ring node's frame
+registers), which take no reset. Every ready and valid at a port is low while
+the synchronized reset of the logic behind it is high.
 
 .. list-table::
    :header-rows: 1
@@ -593,8 +603,9 @@ Transfers lost at a reset
 * Pass reset: the two words in the pass-through stages are lost.
 
 A port accepts a transfer in the first cycle after its synchronized reset
-falls: ``load_ready`` and ``cmd_ready`` (once the class map has arrived) rise
-in that cycle.
+falls. ``load_ready`` rises in that cycle. ``cmd_ready`` rises one cycle after
+the class map has arrived in the core, and never before the first cycle after
+the synchronized reset falls.
 
 Scan
 ----

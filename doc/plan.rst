@@ -27,8 +27,8 @@ Units
      - Job
    * - ``load_port``
      - core
-     - two-entry skid buffer on the load port, node writes into the fetch
-       pipeline
+     - one-entry load register, node writes into the fetch pipeline (a
+       waiting load wins every slot, so a second entry would never fill)
    * - ``command_port``
      - core
      - two-entry skid buffer, hands each command to a free context of its
@@ -50,7 +50,8 @@ Units
        in one ``fakeram7_64x28``
    * - ``leaf_queue``
      - core
-     - ``LEAF_QUEUE_DEPTH`` entries, up to four pushes and one pop per cycle
+     - ``LEAF_QUEUE_DEPTH`` entries (24), up to four pushes a cycle, one pop
+       a cycle and a second pop for a tile-end record behind a leaf
    * - ``span_writer``
      - core
      - one masked 64-bit row write per cycle, class map applied, written-word

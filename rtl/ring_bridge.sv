@@ -80,7 +80,7 @@ module ring_bridge (
   logic        copy_clk;
   logic [63:0] copy_data;
 
-  assign copy_start = ~copy_request & ~copy_acknowledge_seen & (copy_pending | config_needed_seen);
+  assign copy_start = ~ring_rst & ~copy_request & ~copy_acknowledge_seen & (copy_pending | config_needed_seen);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -92,8 +92,8 @@ module ring_bridge (
     end
   end
 
-  // Hold the copied map from request to acknowledge. Its gate stays shut in reset, so that
-  // a ring reset cannot change the map while the core may still be taking it.
+  // Hold the copied map from request to acknowledge. Its gate takes no reset and its enable
+  // is low in ring reset, so a ring reset cannot change the map while the core may take it.
   clock_gate u_copy_gate (
     .clk     (ring_clk),
     .enable  (copy_start),
@@ -121,14 +121,18 @@ module ring_bridge (
   logic copy_take;
   logic map_clk;
 
-  assign copy_take = copy_request_seen & ~copy_acknowledge;
+  assign copy_take = ~core_rst & copy_request_seen & ~copy_acknowledge;
+
+  // Keep the acknowledge through a core reset. Clearing it would take a request that the
+  // ring has already seen acknowledged a second time, while the ring may be moving on.
+  always_ff @(posedge core_clk) begin
+    copy_acknowledge <= copy_request_seen & (copy_acknowledge | copy_take);
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      copy_acknowledge <= 1'b0;
       config_needed <= 1'b1;
     end else begin
-      copy_acknowledge <= copy_request_seen;
       config_needed <= config_needed & ~copy_take;
     end
   end
@@ -156,16 +160,20 @@ module ring_bridge (
   logic access_clear_status;
   logic access_clear_loop;
 
-  assign access_take = access_request_seen & ~access_acknowledge;
+  assign access_take = ~core_rst & access_request_seen & ~access_acknowledge;
   assign access_clear_status = access_take & frame_write & (frame_address == 8'h10);
   assign access_clear_loop = access_take & frame_write & (frame_address == 8'h11);
 
+  // Keep the acknowledge through a core reset, so that the held read word cannot change
+  // while the ring captures it
+  always_ff @(posedge core_clk) begin
+    access_acknowledge <= access_request_seen & (access_acknowledge | access_take);
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      access_acknowledge <= 1'b0;
       loop_clear <= 1'b0;
     end else begin
-      access_acknowledge <= access_request_seen;
       loop_clear <= access_clear_loop;
     end
   end

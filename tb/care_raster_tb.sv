@@ -660,29 +660,40 @@ module care_raster_tb;
       fail("cmd_ready stays low after reset");
   endtask
 
-  // Minimum-length resets of every domain from power-up
+  // Minimum-length resets of every domain, from power-up or any state
+  // Checks start once each synchronized reset has risen, because outputs mean
+  // nothing before the reset has acted.
   task automatic start_up();
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    pass_rst_n = 1'b0;
-    @(negedge core_clk);
-    core_checks = 1'b1;
-    pass_checks = 1'b1;
-    ring_checks = 1'b1;
     fork
       begin
-        repeat (4) @(negedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        core_wait(3);
+        core_checks = 1'b1;
+        core_reset_seen();
+        core_wait(1);
         core_rst_n = 1'b1;
       end
       begin
-        repeat (4) @(negedge pass_clk);
+        @(negedge pass_clk);
+        pass_rst_n = 1'b0;
+        repeat (3) @(negedge pass_clk);
+        pass_checks = 1'b1;
+        @(negedge pass_clk);
         pass_rst_n = 1'b1;
       end
       begin
-        repeat (4) @(negedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        ring_wait_cycles(3);
+        ring_checks = 1'b1;
+        ring_rx_count = 0;
+        ring_rx_frames.delete();
+        ring_wait_cycles(1);
         ring_rst_n = 1'b1;
       end
     join
+    model.set_identity_map();
     wait_command_ready();
     note("out of reset");
   endtask
@@ -724,6 +735,31 @@ module care_raster_tb;
       default: return empty_end[step % empty_end.size()];
     endcase
   endfunction
+
+  // Walk 341-node tiles of one lane until its fetch counter carries past 16 bits
+  // The tree shares one block of four children per level, so it needs 17 nodes.
+  task automatic fetch_counter_carry(int lane);
+    int root;
+    int block [4];
+    int tiles;
+    root = trees.allocate(1);
+    foreach (block[level])
+      block[level] = trees.allocate(4);
+    trees.put(root, make_node(8'b10_10_10_10, 4'd1, block[0][10:0]));
+    for (int level = 0; level < 3; level++)
+      for (int k = 0; k < 4; k++)
+        trees.put(block[level] + k, make_node(8'b10_10_10_10, 4'(k), block[level + 1][10:0]));
+    for (int k = 0; k < 4; k++)
+      trees.put(block[3] + k, make_node(8'b00_00_00_00, 4'(k), 11'd0));
+    load_all();
+    wait_loads();
+    tiles = (65536 - fetches_done[lane]) / 341 + 2;
+    note($sformatf("lane %0d: %0d tiles of 341 fetches, past the 16-bit carry", lane, tiles));
+    for (int k = 0; k < tiles; k++)
+      command(lane, root);
+    wait_idle(tiles * 400);
+    check_counters("fetch counter past 65535");
+  endtask
 
   // ---------------------------------------------------------------------------
   // Sustained workload
@@ -767,9 +803,6 @@ module care_raster_tb;
       for (int lane = 0; lane < 4; lane++) begin
         kind = (step == 0) ? 1 : pattern[(step + 3 * lane) % pattern.size()];
         command(lane, kind_root(kind, sixteen, full, empty, empty_end, step + lane));
-        if ($test$plusargs("verbose"))
-          note($sformatf("tile %0d: lane %0d kind %0d root %0d", 4 * step + lane, lane, kind,
-                         kind_root(kind, sixteen, full, empty, empty_end, step + lane)));
       end
     wait_idle(tiles_per_lane * 64 * 4);
     note($sformatf("%0d tiles checked", tiles_checked));
@@ -873,6 +906,9 @@ module care_raster_tb;
 
     // Held cycles are not part of the loop, so back-pressure leaves it at four cycles
     ring_expect(ADDR_LOOP_WORST, 32'd4, "LOOP_WORST after back-pressure");
+
+    trees.next_free = 1000;
+    fetch_counter_carry(seed % 4);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -911,6 +947,7 @@ module care_raster_tb;
       fail($sformatf("16-fetch lane %0d runs at %.2f cycles per tile beside one-fetch tiles",
                      worst_lane, worst));
     check_counters("slot counters");
+    fetch_counter_carry(0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1081,12 +1118,45 @@ module care_raster_tb;
       load_queue.push_back(load);
       wait_idle(2000, 10);
     end
+    // Four flags from one tile in every context of every lane, each flag from every quadrant
+    note("four flags from one tile in each context and quadrant");
+    chain[1] = trees.allocate(1);
+    chain[2] = trees.allocate(1);
+    chain[3] = trees.allocate(1);
+    root = trees.allocate(1);
+    for (int turn = 0; turn < 4; turn++) begin
+      node = make_node(rotate_states(8'b01_10_10_11, turn), 4'd3, 11'd2047);
+      node[33:23] = 11'h401;
+      trees.put(root, node);
+      trees.put(2047, make_node(rotate_states(8'b01_00_01_10, turn), 4'd4, chain[1][10:0]));
+      trees.put(chain[1], make_node(rotate_states(8'b01_00_00_10, turn), 4'd5, chain[2][10:0]));
+      trees.put(chain[2], make_node(rotate_states(8'b00_01_00_10, turn), 4'd6, chain[3][10:0]));
+      trees.put(chain[3], make_node(rotate_states(8'b00_01_00_10, turn), 4'd7, 11'd5));
+      load_all();
+      wait_loads();
+      for (int k = 0; k < 20; k++) begin
+        command(k % 4, root);
+        wait_idle(2000, 10);
+        expect_status(6'b001111, $sformatf("STATUS after tile %0d of turn %0d", k, turn));
+        ring_write(ADDR_STATUS, 32'h0000000f);
+        status_expected = '0;
+      end
+    end
+
     check_counters("malformed counters");
     ring_write(ADDR_STATUS, 32'hffffffff);
     status_expected = '0;
     status_free = '0;
     expect_status(6'd0, "STATUS after clearing every flag");
   endtask
+
+  // Move the state of quadrant q to quadrant q + turn
+  function automatic logic [7:0] rotate_states(logic [7:0] states, int turn);
+    logic [7:0] moved;
+    for (int q = 0; q < 4; q++)
+      moved[2*((q + turn) % 4) +: 2] = states[2*q +: 2];
+    return moved;
+  endfunction
 
   // Change FULL and EMPTY quadrants of a node deep in a tree, keeping its shape
   function automatic logic [63:0] deep_node_change(int root, int pick);
@@ -1410,6 +1480,53 @@ module care_raster_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Stalled mask ports: four tiles a lane, then the command port fills
+
+  task automatic test_stall();
+    int full [$];
+    logic [31:0] first [4];
+    logic [31:0] second [4];
+
+    trees = new(0, 1800);
+    for (int k = 0; k < 8; k++)
+      full.push_back(trees.full_tile(4'(k * 2 + 1)));
+    load_all();
+    wait_loads();
+
+    // A lane holds four tiles until row 31 of its oldest is offered, and the command port
+    // holds the next two, so commands in lane order stop after 4 + 4 + 4 + 4 + 2
+    note("stalled mask ports with 14 tiles a lane");
+    set_ready(0);
+    for (int k = 0; k < 14; k++)
+      for (int lane = 0; lane < 4; lane++)
+        command(lane, full[(k + lane) % full.size()]);
+    core_wait(600);
+    note($sformatf("%0d commands wait, %0d/%0d/%0d/%0d tiles taken", command_queue.size(),
+                   expected[0].size(), expected[1].size(), expected[2].size(), expected[3].size()));
+    for (int lane = 0; lane < 4; lane++)
+      if (expected[lane].size() != ((lane < 2) ? 5 : 4))
+        fail($sformatf("lane %0d took %0d tiles behind its stalled port, expected %0d",
+                       lane, expected[lane].size(), (lane < 2) ? 5 : 4));
+
+    // Every walk has ended, so no context holds while the ports stall
+    for (int lane = 0; lane < 4; lane++)
+      ring_read(ADDR_HOLD + lane, first[lane]);
+    core_wait(2000);
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(ADDR_HOLD + lane, second[lane]);
+      if (second[lane] != first[lane])
+        fail($sformatf("lane %0d: HOLD grew from %0d to %0d with no walk left", lane,
+                       first[lane], second[lane]));
+    end
+
+    // Release the ports and drain
+    note("mask ports released");
+    set_ready(100);
+    wait_idle(14 * 4 * 64 * 2);
+    check_counters("counters after the stall");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Register ring
 
   task automatic test_ring();
@@ -1670,9 +1787,6 @@ module care_raster_tb;
 
     note("resets after shift, node store kept");
     start_up();
-    model.set_identity_map();
-    for (int lane = 0; lane < 4; lane++)
-      expected[lane].delete();
     foreach (roots[k])
       command((k + 1) % 4, roots[k]);
     wait_idle(4000);
@@ -1718,6 +1832,7 @@ module care_raster_tb;
       "workload": test_workload();
       "random": test_random();
       "slots": test_slots();
+      "stall": test_stall();
       "malformed": test_malformed();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();

@@ -66,6 +66,14 @@ check-floorplan-selftest: place
 test-withdrawn-macro: synth
 	tests/withdrawn_macro.sh
 
+# Scan shift simulation on the final netlist, or the placed one until routing exists
+.PHONY: scan-shift scan-shift-selftest
+scan-shift:
+	tests/scan_shift.sh
+
+scan-shift-selftest:
+	tests/scan_shift_selftest.sh
+
 clean-flow:
 	rm -rf $(RESULT_DIR) $(PLATFORM_DIR)
 
@@ -101,3 +109,93 @@ ci:
 	$(MAKE) four-state-selftest
 	$(MAKE) vt-mix
 	@echo "ci: all checks passed"
+
+# Clock tree, routing, fill and hand-off views
+VIEW_DIR := $(RESULT_DIR)/views
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CUT_LAYERS := 21/0 25/0 35/0 45/0 55/0 65/0 75/0 85/0
+
+.PHONY: cts route final views eco power-sources signoff
+
+# Timing of both modes, picture and Vt mix of a stage, with the parasitics in $(2) if given
+define stage_reports
+	@for mode in func shift; do \
+		$(STAGE) $(1)_timing_$$mode $(RESULT_DIR)/reports/$(1)_summary_$$mode.txt \
+			$(RESULT_DIR)/$(1).odb $(2) flow/report_stage.tcl flow/clock_tree.tcl $(CONSTRAINTS) $(SETTINGS) -- \
+			env MODE=$$mode STAGE=$(1) $(if $(2),SPEF=$(2)) $(OPENROAD) flow/report_stage.tcl || exit 1; \
+	done
+	@$(STAGE) $(1)_image $(RESULT_DIR)/reports/$(1).png $(RESULT_DIR)/reports/$(1)_boxes.txt flow/layout_image.py -- \
+		klayout -b -r flow/layout_image.py -rd box_file=$(RESULT_DIR)/reports/$(1)_boxes.txt \
+		-rd png_file=$(RESULT_DIR)/reports/$(1).png -rd width=1600 -rd height=1000
+	@$(STAGE) $(1)_vt_mix $(RESULT_DIR)/reports/$(1)_vt_mix.txt $(RESULT_DIR)/$(1).odb tests/vt_mix.tcl -- \
+		sh -c 'VT_MIX_ODB=$(RESULT_DIR)/$(1).odb openroad -exit -no_init tests/vt_mix.tcl > $(RESULT_DIR)/reports/$(1)_vt_mix.txt'
+	@cat $(RESULT_DIR)/reports/$(1)_summary_func.txt $(RESULT_DIR)/reports/$(1)_summary_shift.txt \
+		$(RESULT_DIR)/reports/$(1)_vt_mix.txt
+endef
+
+cts: place
+	@$(STAGE) 5_cts $(RESULT_DIR)/5_cts.odb $(RESULT_DIR)/4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/layout_boxes.tcl \
+		$(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/cts.tcl
+	$(call stage_reports,5_cts)
+
+route: cts
+	@$(STAGE) 5_route $(RESULT_DIR)/5_route.odb $(RESULT_DIR)/5_cts.odb flow/route.tcl flow/layout_boxes.tcl \
+		$(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/route.tcl
+	@$(STAGE) 5_route_spef $(RESULT_DIR)/5_route.spef $(RESULT_DIR)/5_route.odb flow/extract.tcl $(SETTINGS) -- \
+		env STAGE=5_route $(OPENROAD) flow/extract.tcl
+	$(call stage_reports,5_route,$(RESULT_DIR)/5_route.spef)
+
+final: route
+	@$(STAGE) 6_final $(RESULT_DIR)/6_final.def $(RESULT_DIR)/5_route.odb flow/final.tcl flow/layout_boxes.tcl $(SETTINGS) -- \
+		$(OPENROAD) flow/final.tcl
+	@$(STAGE) 6_final_gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/stream_gds.py $(PLATFORM_STAMP) -- \
+		klayout -zz -r flow/stream_gds.py -rd design_name=$(DESIGN) -rd def_file=$(RESULT_DIR)/6_final.def \
+		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(abspath $(GDS_LEFS))" -rd gds_files="$(CELL_GDS)" \
+		-rd black_box_cells="fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64" \
+		-rd required_via_layers="$(CUT_LAYERS)" -rd out_file=$(RESULT_DIR)/6_final.gds
+	@$(STAGE) 6_final_spef $(RESULT_DIR)/6_final.spef $(RESULT_DIR)/6_final.def flow/extract.tcl $(SETTINGS) -- \
+		env STAGE=6_final $(OPENROAD) flow/extract.tcl
+	$(call stage_reports,6_final,$(RESULT_DIR)/6_final.spef)
+
+# Netlist, parasitics, constraints, abstract, timing models and GDS for integration
+views: final
+	@$(STAGE) views $(VIEW_DIR)/$(DESIGN).lef $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.spef $(RESULT_DIR)/6_final.gds \
+		flow/views.tcl $(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/views.tcl
+	@for corner in SS TT FF; do \
+		$(STAGE) views_lib_$$corner $(VIEW_DIR)/$(DESIGN)_$$corner.lib $(VIEW_DIR)/$(DESIGN).v $(RESULT_DIR)/6_final.spef \
+			flow/views_lib.tcl $(CONSTRAINTS) $(SETTINGS) -- env CORNER=$$corner $(OPENROAD) flow/views_lib.tcl || exit 1; \
+	done
+	@ls -l $(VIEW_DIR)
+
+# Scripted ECO on the routed database, run only when asked
+eco:
+	@$(STAGE) 6_eco $(RESULT_DIR)/reports/6_eco_summary.txt $(RESULT_DIR)/6_final.def flow/eco.tcl $(CONSTRAINTS) $(SETTINGS) -- \
+		$(OPENROAD) flow/eco.tcl
+	@$(STAGE) 6_final_gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/stream_gds.py $(PLATFORM_STAMP) -- \
+		klayout -zz -r flow/stream_gds.py -rd design_name=$(DESIGN) -rd def_file=$(RESULT_DIR)/6_final.def \
+		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(abspath $(GDS_LEFS))" -rd gds_files="$(CELL_GDS)" \
+		-rd black_box_cells="fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64" \
+		-rd required_via_layers="$(CUT_LAYERS)" -rd out_file=$(RESULT_DIR)/6_final.gds
+	@cat $(RESULT_DIR)/reports/6_eco_summary.txt
+
+# Feed points of the IR-drop check from the final M9 straps
+power-sources: final
+	ODB=$(RESULT_DIR)/6_final.odb OUT=signoff/power_sources.toml openroad -python -exit flow/power_sources.py
+
+# Build to GDS, then run sign-off and the project's own checks, and fail if any of them failed
+signoff: views power-sources
+	@status=0; \
+	echo "signoff: signoff run signoff/$(DESIGN).toml"; \
+	signoff run signoff/$(DESIGN).toml -D result=$(RESULT_DIR) --out $(SIGNOFF_DIR) || status=1; \
+	echo "signoff: four-state simulation of the final netlist"; \
+	tests/four_state.sh $(VIEW_DIR)/$(DESIGN).v $(RESULT_DIR)/four_state || status=1; \
+	echo "signoff: Vt mix of the final database"; \
+	VT_MIX_ODB=$(RESULT_DIR)/6_final.odb openroad -exit -no_init tests/vt_mix.tcl || status=1; \
+	echo "signoff: floorplan and scan checks"; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see above"; else echo "signoff: every check passed"; fi; \
+	exit $$status

@@ -80,3 +80,28 @@ set supply_layer_top M9
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set port_skew_limit_pct 5
+set setup_margin_ps 10
+set hold_margin_ps 20
+set scan_enable_buffer BUFx2_ASAP7_75t_R
+set scan_enable_chain_limit 30
+
+# Routing
+set layer_adjustment 0.25
+set route_end_iteration 64
+set max_setup_miss_ps 50
+set max_hold_miss_ps 5
+
+# Fill, in every Vt flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

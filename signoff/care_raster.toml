@@ -1,10 +1,14 @@
-include = "signoff/care_raster.limits.toml"
+include = ["signoff/care_raster.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The flow's result folder, which make passes with -D result=...
+[vars]
+result = "build/care_raster"
+
 [files]
-synth = "build/care_raster/1_synth.v"
-odb = "build/care_raster/6_final.odb"
-gds = "build/care_raster/6_final.gds"
+synth = "$result/1_synth.v"
+odb = "$result/6_final.odb"
+gds = "$result/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -214,10 +214,12 @@ proc place_edge_pins {ports edge from to layers} {
             north { set location [list $position $die_height] }
             south { set location [list $position 0] }
         }
+        # Draw each pin one wire wide, since the kit's rules reject widths that are an even
+        # multiple of the minimum
         if {$edge in {west east}} {
-            set size [list 0.4 [expr {2 * $width}]]
+            set size [list 0.4 $width]
         } else {
-            set size [list [expr {2 * $width}] 0.4]
+            set size [list $width 0.4]
         }
         place_pin -pin_name $port -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
     }

@@ -33,7 +33,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $resu
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 

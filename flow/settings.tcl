@@ -87,7 +87,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set port_skew_limit_pct 5
-set setup_margin_ps 10
+set setup_margin_ps 25
 set hold_margin_ps 20
 set scan_enable_buffer BUFx2_ASAP7_75t_R
 set scan_enable_chain_limit 30

@@ -47,12 +47,6 @@ from = ["core_rst_n", "ring_rst_n", "pass_rst_n"]
 modes = ["func"]
 reason = "each domain's reset pin goes only into the first stage of its own two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "pass_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are chain members and the reset pins are held by the tester"
-
 # Handshake levels between the ring and core domains
 [[crossing]]
 scheme = "synchroniser"

@@ -77,13 +77,13 @@ scan-shift-selftest:
 clean-flow:
 	rm -rf $(RESULT_DIR) $(PLATFORM_DIR)
 
-# Continuous integration: bench and mutants, the flow through placement, early sign-off, own checks
+# Continuous integration: bench, coverage and mutants, the flow through placement, early sign-off, own checks
 .PHONY: ci ci-bench ci-early four-state four-state-selftest vt-mix
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/4_place.odb --out build/signoff/ci_early

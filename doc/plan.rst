@@ -262,3 +262,28 @@ pins, and an M8 and M9 mesh with the supply pins on M9. The feed model is an
 integration assumption: one VDD and one VSS bump every 50 um on each rail, each
 feeding the M9 straps under its 16 um pad. The block's own grid takes the
 whole 3%.
+
+Floorplan and size
+------------------
+
+The outline is fixed at RTL freeze: a die of 185.328 x 116.640 um (21,617
+um2) around a core of 183.168 x 114.480 um (20,969 um2), 1.6 times as wide as
+tall. The floorplan stage derived it from the synthesized netlist at a
+leaf-queue depth of 24: 5,244.9 um2 of cells, 624.5 um2 of growth from the
+scan-flop swap of 8,566 flops and 5,224.2 um2 of macros at 53% give 20,931
+um2, and the placed start is 52.90%. The macro arrangement needs about 104 um
+of height, which the core's 114.5 um gives. *Care-area rasterizer floorplan and flow*
+gives the macro positions, channels and pin pitches.
+
+The leaf-queue depth moves the size most. The first synthesis at a depth of
+16 gave 32,810 cells and 35,059 placed cells, and each entry adds about 110
+cells a lane. The largest accepted depth, 24, comes nearest the planned 48,000
+placed cells: 36,883 cells after synthesis, 38,406 after placement and 53,990
+after the clock tree and hold repair of the first routed run, which added
+about 10,700 hold buffers.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``d338f57`` on, with the outline above. After
+it, an RTL change needs a reason from a report, a review or a failing test.

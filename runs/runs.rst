@@ -29,3 +29,13 @@ standard-cell area without fill and taps.
      - not run
      - 5,834
      - r01_place.rst
+   * - r02
+     - ``6ff2cc7``, ``0eb0ac3``
+     - routed, full sign-off
+     - -11.0
+     - -34.7
+     - +6.7
+     - 0
+     - 0 (router), 3 DRC rules
+     - 7,610
+     - r02_route.rst

@@ -61,21 +61,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
-# Delay scan_en at its port with a chain of buffers. One chain covers the hold of every SE pin, which
-# repair_timing would otherwise buffer pin by pin, spending its buffer budget before the SRAM inputs.
-set scan_net [get_nets -of_objects [get_ports scan_en]]
-set scan_buffers 0
-while {$scan_buffers < $scan_enable_chain_limit} {
-    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes ff] 0]
-    set scan_slack [get_property $path slack]
-    if {$scan_slack >= $hold_margin_ps} {
-        break
-    }
-    insert_buffer -buffer_cell $scan_enable_buffer -net $scan_net -buffer_name scan_en_delay
-    incr scan_buffers
-}
-puts [format "cts: %d buffers delay scan_en, its hold slack at FF is %.1f ps" $scan_buffers $scan_slack]
-
 # Repair hold at FF
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
 

@@ -89,8 +89,6 @@ set clock_gate_cell ICGx2_ASAP7_75t_L
 set port_skew_limit_pct 5
 set setup_margin_ps 25
 set hold_margin_ps 20
-set scan_enable_buffer BUFx2_ASAP7_75t_R
-set scan_enable_chain_limit 30
 
 # Routing
 set layer_adjustment 0.25

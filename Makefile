@@ -78,7 +78,7 @@ clean-flow:
 	rm -rf $(RESULT_DIR) $(PLATFORM_DIR)
 
 # Continuous integration: bench, coverage and mutants, the flow through placement, early sign-off, own checks
-.PHONY: ci ci-bench ci-early four-state four-state-selftest vt-mix
+.PHONY: ci ci-bench ci-early four-state four-state-selftest vt-mix vt-mix-selftest
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -98,6 +98,12 @@ four-state-selftest: synth
 vt-mix: place
 	VT_MIX_ODB=$(RESULT_DIR)/4_place.odb $(OPENROAD) tests/vt_mix.tcl
 
+# The check must fail on a copy with most cells swapped to SLVT
+vt-mix-selftest: place
+	mkdir -p build/vt_mix_selftest
+	VT_MIX_ODB=$(RESULT_DIR)/4_place.odb VT_MIX_BAD_ODB=build/vt_mix_selftest/bad.odb $(OPENROAD) tests/vt_mix_selftest.tcl
+	! VT_MIX_ODB=build/vt_mix_selftest/bad.odb $(OPENROAD) tests/vt_mix.tcl
+
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) place
@@ -108,6 +114,7 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) four-state-selftest
 	$(MAKE) vt-mix
+	$(MAKE) vt-mix-selftest
 	@echo "ci: all checks passed"
 
 # Clock tree, routing, fill and hand-off views

@@ -2,24 +2,30 @@
 
 `care_raster` is the quadtree care-area rasterizer of a patterned-wafer inspector's image computer. The host preloads a die's care areas as a quadtree of up to 2,048 nodes, then sends tile commands. Four lanes walk the tree and return each tile as 32 rows of 4-bit region codes, one 32x32-pixel tile per 64 cycles and lane, at 1.06 GHz on ASAP7. A 512-bit image bus crosses the block on its own clock. The node store is rebanked onto eight 256x34 SRAM macros after the 2048x39 macro was withdrawn.
 
-![Placed layout](runs/r01_place.png)
+![Routed layout](runs/r02_final.png)
 
-The design is **not signed off**: no routed database has been judged by `signoff` yet.
+The design is **not signed off**. The last full `signoff` run (run r02) ended in SIGNOFF FAIL: setup missed by 11 ps, the static IR drop read 6.0% and 8.0%, and a pin-width DRC rule, two slew pins and a scan tie-net fault remained. Each has a fix in the flow since, and the open items stand in `signoff/pending`. RTL freeze is declared in the plan from commit `d338f57`, with a die of 185.328 x 116.640 um.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +21.2 ps placed, ideal clocks; routed not yet run | `62d6ad5`, r01 |
-| pass_clk, ring_clk setup at SS | WNS >= 0 | +256.4 ps, +809.3 ps placed | `62d6ad5`, r01 |
-| Hold at FF | WNS >= 0 | not repaired before the clock tree (-8.7 ps placed) | `62d6ad5`, r01 |
-| Fetch loop, `fetch_loop_cycles` | at most 4 | 4 | `2cefa35`, bench `+test=workload` |
-| Tile rate, `tile_interval_cycles` | at most 64 | 64 | `2cefa35`, bench `+test=workload` |
-| SLVT share | at most 32% | 0.0% of 38,406 placed cells | `62d6ad5`, r01 |
-| Starting utilization, aspect | 53%, 1.6 | 52.90%, 1.6000 (183.168 x 114.480 um core) | `62d6ad5`, r01 |
-| Static IR drop per rail | at most 3% | not run | |
-| Size | about 48,000 placed cells | 38,406 placed, before clock tree and hold repair | `62d6ad5`, r01 |
-| SIGNOFF PASS | | not run on a routed database | |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty, extracted | WNS >= 0 | -11.0 ps (7 of 19,003 endpoints) | `6ff2cc7` + `0eb0ac3`, r02 |
+| pass_clk, ring_clk setup at SS | WNS >= 0 | +36.2 ps, +807.5 ps | r02 |
+| Hold at SS, TT and FF | WNS >= 0 | +6.7 ps | r02 |
+| Setup in mode `shift` | WNS >= 0 | +379.7 ps | r02 |
+| Port skew at the port registers | at most 47 ps | 31.7 ps | r02 |
+| Fetch loop, `fetch_loop_cycles` | at most 4 | 4 | `d338f57`, bench `+test=workload` |
+| Tile rate, `tile_interval_cycles` | at most 64 | 64.00 | `d338f57`, bench `+test=workload` |
+| SLVT share | at most 32% | 0.9% of 53,990 cells | r02 |
+| Starting utilization, aspect | 53%, 1.6 | 52.90%, 1.6000 | `62d6ad5`, r01 |
+| Static IR drop per rail at SS | at most 3% | 5.96% VDD, 8.01% VSS | r02 |
+| DRC, LVS | clean | LVS clean; DRC M4.W.3, M6.W.3, M7.W.3 at the pins | r02 |
+| Size | about 48,000 placed cells | 53,990 placed after hold repair | r02 |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 29 of 30, 17 of 20 | `d338f57` |
+| SIGNOFF PASS | | SIGNOFF FAIL, 19 checks passed | r02 |
+
+Figures that rest on the SRAM macros' timing views are estimates, since the kit's views are typical-only. The tile interval is measured on a workload whose lanes each open with an all-FULL tile. A lane whose first tile ends late (an all-EMPTY or a 16-fetch tile) shows a one-time gap of up to about 20 cycles while the writer and reader settle, which reads as 64.28 to 64.36 over the bench's run, so the figure holds for the sustained rate and not for every first tile.
 
 ## Layout of the repository
 
@@ -42,12 +48,17 @@ The project needs the installed `signoff` command (sign-off checks), OpenROAD, Y
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff` on the bench and its mutants, the flow through placement, `signoff --early` on the placed database and the project's own checks.
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff` on the bench with coverage and mutants, the flow through placement, `signoff --early` on the placed database and the project's own checks.
 
 ```
 make place THREADS=8        # synthesis, floorplan, scan swap, placement
 make check-floorplan        # floorplan and scan targets on the placed database
 make ci                     # everything that CI runs
+make final THREADS=8        # clock tree, routing, fill and GDS (about an hour)
+make signoff                # a clean rebuild to GDS, then signoff and the own checks
+make scan-shift             # scan shift simulation of the final netlist
 ```
+
+The own checks are the scan shift simulation (`tests/scan_shift.sh`), the four-state reset simulation (`tests/four_state.sh`), the Vt mix (`tests/vt_mix.tcl`), the floorplan and scan check (`flow/check_floorplan.tcl`) and the withdrawn-macro test (`tests/withdrawn_macro.sh`). Each has been seen to fail on a bad input by its self-test target.
 
 `build/` is scratch space and can be a link to a cache folder. Every stage writes its database under `build/care_raster/` and reruns only when its inputs change in content.

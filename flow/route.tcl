@@ -29,18 +29,20 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $resu
     error "route: global routing failed, see $result_dir/reports/5_route_congestion.rpt: $message"
 }
 
-# Repair with the global routes' parasitics
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
-
-# Legalize the repaired cells and route their nets again
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $result_dir/reports/5_route_congestion_repair.rpt
+# Repair with the global routes' parasitics, legalize and route the repaired nets again.
+# A second round follows, because legalizing the first round's hold buffers moved
+# neighbours far enough to lose 50 ps of setup in run r03.
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $result_dir/reports/5_route_congestion_repair_$round.rpt
+}
 global_connect
 write_db $result_dir/5_grt.odb
 

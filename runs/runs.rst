@@ -39,3 +39,13 @@ standard-cell area without fill and taps.
      - 0 (router), 3 DRC rules
      - 7,610
      - r02_route.rst
+   * - r03
+     - ``1f4eaed``
+     - global route, stopped by the gate
+     - -50.9
+     - not reported
+     - -20.9
+     - 0
+     - not run
+     - not reported
+     - r03_route_gate.rst

@@ -25,3 +25,8 @@ buffers and routing their nets again moved neighbouring cells and lost about
 75 ps of setup and 40 ps of hold. The route stage now repairs and legalizes in
 two rounds, so the second round repairs what the first round's legalization
 moved.
+
+.. image:: r03_cts.png
+   :width: 600
+
+The picture shows the database after the clock tree and hold repair.

@@ -49,3 +49,13 @@ standard-cell area without fill and taps.
      - not run
      - not reported
      - r03_route_gate.rst
+   * - r04
+     - ``a60b402``
+     - routed, full sign-off
+     - -47.0 (pass_clk input); -13.1 core_clk
+     - -105.6
+     - -20.3
+     - 0
+     - 0 (router), 0 DRC rules
+     - 7,643
+     - r04_route.rst

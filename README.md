@@ -2,30 +2,32 @@
 
 `care_raster` is the quadtree care-area rasterizer of a patterned-wafer inspector's image computer. The host preloads a die's care areas as a quadtree of up to 2,048 nodes, then sends tile commands. Four lanes walk the tree and return each tile as 32 rows of 4-bit region codes, one 32x32-pixel tile per 64 cycles and lane, at 1.06 GHz on ASAP7. A 512-bit image bus crosses the block on its own clock. The node store is rebanked onto eight 256x34 SRAM macros after the 2048x39 macro was withdrawn.
 
-![Routed layout](runs/r02_final.png)
+![Routed layout](runs/r04_final.png)
 
-The design is **not signed off**. The last full `signoff` run (run r02) ended in SIGNOFF FAIL: setup missed by 11 ps, the static IR drop read 6.0% and 8.0%, and a pin-width DRC rule, two slew pins and a scan tie-net fault remained. Each has a fix in the flow since, and the open items stand in `signoff/pending`. RTL freeze is declared in the plan from commit `d338f57`, with a die of 185.328 x 116.640 um.
+The design is **not signed off**. The last full `signoff` run (run r04, commit `a60b402`) ended in SIGNOFF FAIL with 19 checks passed. Setup misses by 47 ps on the pass-through's input, hold by 20 ps on a scan-input path, pass_clk port skew and a few slews miss, the static IR drop reads 3.3% and 4.1%, and gate-level runs fail from some random start states. Each open item stands in `signoff/pending` with its figure. RTL freeze is declared in the plan from commit `d338f57`, with a die of 185.328 x 116.640 um.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Commit, run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty, extracted | WNS >= 0 | -11.0 ps (7 of 19,003 endpoints) | `6ff2cc7` + `0eb0ac3`, r02 |
-| pass_clk, ring_clk setup at SS | WNS >= 0 | +36.2 ps, +807.5 ps | r02 |
-| Hold at SS, TT and FF | WNS >= 0 | +6.7 ps | r02 |
-| Setup in mode `shift` | WNS >= 0 | +379.7 ps | r02 |
-| Port skew at the port registers | at most 47 ps | 31.7 ps | r02 |
-| Fetch loop, `fetch_loop_cycles` | at most 4 | 4 | `d338f57`, bench `+test=workload` |
-| Tile rate, `tile_interval_cycles` | at most 64 | 64.00 | `d338f57`, bench `+test=workload` |
-| SLVT share | at most 32% | 0.9% of 53,990 cells | r02 |
-| Starting utilization, aspect | 53%, 1.6 | 52.90%, 1.6000 | `62d6ad5`, r01 |
-| Static IR drop per rail at SS | at most 3% | 5.96% VDD, 8.01% VSS | r02 |
-| DRC, LVS | clean | LVS clean; DRC M4.W.3, M6.W.3, M7.W.3 at the pins | r02 |
-| Size | about 48,000 placed cells | 53,990 placed after hold repair | r02 |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 29 of 30, 17 of 20 | `d338f57` |
-| SIGNOFF PASS | | SIGNOFF FAIL, 19 checks passed | r02 |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty, extracted | WNS >= 0 | -13.1 ps (flow report) | `a60b402`, r04 |
+| pass_clk setup at SS | WNS >= 0 | -47.0 ps at sign-off, pass_in_data to the first stage | `a60b402`, r04 |
+| ring_clk setup at SS | WNS >= 0 | +808.7 ps | `a60b402`, r04 |
+| Hold at SS, TT and FF | WNS >= 0 | -20.3 ps at FF, scan_in[6] to a scan input | `a60b402`, r04 |
+| Port skew at the port registers | 5% of the period | pass_clk 61.2 ps (50 allowed) | `a60b402`, r04 |
+| Fetch loop, `fetch_loop_cycles` | at most 4 | 4 | `a60b402`, r04 bench |
+| Tile rate, `tile_interval_cycles` | at most 64 | 64.00 | `a60b402`, r04 bench |
+| SLVT share | at most 32% | 0.8% of 54,540 cells | `a60b402`, r04 |
+| Starting utilization, aspect | 53%, 1.6 | 52.84%, 1.6000 | `a60b402`, r04 |
+| Static IR drop per rail at SS | at most 3% | 3.29% VDD, 4.08% VSS | `a60b402`, r04 |
+| DRC, LVS | clean | clean | `a60b402`, r04 |
+| Equivalence with the synthesized netlist and the RTL | proved | proved | `a60b402`, r04 |
+| Scan shift, eight chains | flushed, memories unchanged | pass | `a60b402`, r04 |
+| Size | about 48,000 placed cells | 54,540 placed after hold repair | `a60b402`, r04 |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, mutants pass | `a60b402`, r04 |
+| SIGNOFF PASS | | SIGNOFF FAIL, 19 checks passed | `a60b402`, r04 |
 
-Figures that rest on the SRAM macros' timing views are estimates, since the kit's views are typical-only. The tile interval is measured on a workload whose lanes each open with an all-FULL tile. A lane whose first tile ends late (an all-EMPTY or a 16-fetch tile) shows a one-time gap of up to about 20 cycles while the writer and reader settle, which reads as 64.28 to 64.36 over the bench's run, so the figure holds for the sustained rate and not for every first tile.
+Figures that rest on the SRAM macros' timing views are estimates, since the kit's views are typical-only. `signoff` adds the specification's macro power on top of each macro's own Liberty power (118 mW of macro power against 36 mW), so its IR figure is taken at more than three times the macro power that the specification states. The tile interval is measured on a workload whose lanes each open with an all-FULL tile. A lane whose first tile ends late (an all-EMPTY or a 16-fetch tile) shows a one-time gap of up to about 20 cycles while the writer and reader settle, which reads as 64.28 to 64.36 over the bench's run, so the figure holds for the sustained rate and not for every first tile.
 
 ## Layout of the repository
 

@@ -13,7 +13,7 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Static IR drop takes these macro powers
+# Static IR drop adds these macro powers to each macro's own Liberty power
 [power]
 macro_mw.fakeram7_256x34 = 2.0
 macro_mw.fakeregfile_64x64 = 2.0
@@ -94,3 +94,9 @@ max = 4
 [[goal]]
 figure = "bench_tile_interval_cycles"
 max = 64
+
+# Outline fixed at RTL freeze: 185.328 x 116.640 um at 53% starting utilization, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 21616.0
+max = 21617.5

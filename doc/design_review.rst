@@ -5,7 +5,8 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. Each row below is a fault
 that a case showed, with the fix that the plan now carries and the test or run
 that covers it. Rows R1 to R8 come from the first review of the plan, and rows
-C1 to C3 from a second review of the same plan. The test names are the
+C1 to C3 from a second review of the same plan. Row C4 comes from the
+gate-level runs of ``signoff`` from random start states. The test names are the
 testbench's runs (``+test=NAME``) and the flow's stages.
 
 .. list-table::
@@ -112,3 +113,21 @@ testbench's runs (``+test=NAME``) and the flow's stages.
        as the last row write of the leaf before it.
      - ``+test=workload`` (the 64-write tile that ends on an all-EMPTY node,
        repeated)
+   * - C4
+     - At power-up the core leaves its 4-cycle reset before the ring's
+       synchronized reset has risen. From some start states the ring raises
+       a class-map copy in its first cycle, and the core takes that copy of
+       the start-state map, so ``cmd_ready`` rises at 8 ns with a wrong map
+       instead of at 78 ns with the identity map. A host that starts on
+       ``cmd_ready`` then gets its first rows with the start-state map's codes
+       (pixels 0 to 15 of the first rows), and its first ring frame arrives
+       while the ring is still in reset and is lost.
+     - moderate
+     - The specification gives a power-up order: assert all three resets,
+       hold each for its minimum length and release ``core_rst_n`` no earlier
+       than ``ring_rst_n``. The testbench's start-up keeps it. The RTL is
+       unchanged, because the core cannot tell a copy raised from the ring's
+       start state from a later one.
+     - every run from ten random seeds and from all ones in the random-start
+       simulation (``make random-start``, with its self-test that drops the
+       order), and the gate-level runs of ``signoff``

@@ -322,6 +322,45 @@ returns one tile per 64 cycles while its walks need at most 16 fetches and 64
 row writes, all four lanes are loaded and the mask ports are ready. The tile
 rate holds for leaf bursts no longer than the leaf queue's depth (24).
 
+Measured tile rate
+~~~~~~~~~~~~~~~~~~
+
+The tile rate is measured on the testbench's workload. Each lane receives 60
+tiles from a repeating mix of 12 (five 16-fetch trees of at most 64 row
+writes, three all-FULL roots, two all-EMPTY roots and two three-fetch tiles
+of 64 row writes that end on an all-EMPTY node), with every lane starting at
+its own place in the mix. The first tile of a lane is drawn from the mix like the
+others. All commands are queued at once, the mask ports are always ready and
+no load arrives during the traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 57 15
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``tile_interval_cycles``
+     - cycles from the transfer of row 31 of a lane's third tile to that of
+       its last tile, summed over the lanes and divided by the number of
+       tile intervals summed
+     - at most 64
+   * - ``first_tile_latency_cycles``
+     - cycles from the transfer of a lane's first command to the first offer
+       of row 0 of that tile, the largest over the lanes
+     -
+   * - ``fetch_loop_cycles``
+     - ``LOOP_WORST`` after the workload
+     - at most 4
+
+The tile interval leaves out the intervals before a lane's second and third
+tiles. A lane starts with both tile buffers empty, and until its writer has
+finished a tile before the reader needs it, a tile that takes longer to walk
+or write than the previous tile takes to read lengthens the interval. These
+two intervals can read more than 70 cycles, while every later one reads 64.
+The first tile's latency is given from command to row 0, because that is when
+the comparator sees the tile's first row.
+
 Where requests meet
 -------------------
 
@@ -589,6 +628,12 @@ side restarts its handshake from the other side's level after the reset ends,
 so a handshake cut by a reset of either side completes afterwards. The three
 resets can be applied in any order and overlap in any way.
 
+At power-up every register holds an arbitrary value until its domain's reset
+has acted, and the ring can raise a class-map copy from that state. Assert all
+three resets at power-up, hold each for its minimum length, and release
+``core_rst_n`` no earlier than ``ring_rst_n``. The first copy that the core
+takes is then the ring's identity map, and ``cmd_ready`` rises only after it.
+
 Transfers lost at a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -617,3 +662,5 @@ inverted output. With ``scan_en`` high every clock gate is open, and the
 memories take no read or write. After scan patterns, reset every domain and
 load the node store again before functional use, because the register state
 is arbitrary. ``scan_out`` has no meaning while ``scan_en`` is low.
+Change ``scan_en`` only while every clock is stopped. Each mode's timing holds
+it constant, so no path from it is checked against a clock edge.

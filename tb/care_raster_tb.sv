@@ -131,6 +131,7 @@ module care_raster_tb;
   logic core_sync_rst = 1'b0;
   logic ring_sync1 = 1'b0;
   logic ring_sync_rst = 1'b0;
+  logic ring_reset_held = 1'b0;
   logic pass_sync1 = 1'b0;
   logic pass_sync_rst = 1'b0;
   longint core_cycle = 0;
@@ -166,6 +167,9 @@ module care_raster_tb;
   logic [5:0] status_free = '0;
   longint last_row_cycle [4][$];
   int last_row_serial [4][$];
+  longint command_cycle [4][$];
+  longint first_offer_cycle [4][$];
+  bit first_offered [4] = '{0, 0, 0, 0};
   int serial_count = 0;
   int rows_checked = 0;
   int tiles_checked = 0;
@@ -198,6 +202,7 @@ module care_raster_tb;
       next_row[lane] = 0;
       tiles_done[lane] = 0;
       fetches_done[lane] = 0;
+      first_offered[lane] = 1'b0;
     end
     status_expected = '0;
     status_free = '0;
@@ -246,6 +251,7 @@ module care_raster_tb;
       tiles_checked++;
       last_row_cycle[lane].push_back(core_cycle);
       last_row_serial[lane].push_back(tile.serial);
+      first_offered[lane] = 1'b0;
     end else begin
       next_row[lane] = row + 1;
     end
@@ -269,6 +275,7 @@ module care_raster_tb;
     end
     tile.serial = serial_count++;
     expected[result.lane].push_back(tile);
+    command_cycle[result.lane].push_back(core_cycle);
     fetches_done[result.lane] += result.fetches;
     status_expected |= result.flags;
     status_free |= result.flags_free;
@@ -352,6 +359,11 @@ module care_raster_tb;
     // Mask ports
     for (int lane = 0; lane < 4; lane++) begin
       mask_ready[lane] = ($urandom_range(99) < ready_percent[lane]);
+      if (core_checks && !core_sync_rst && mask_valid[lane] === 1'b1 && next_row[lane] == 0 &&
+          !first_offered[lane]) begin
+        first_offer_cycle[lane].push_back(core_cycle);
+        first_offered[lane] = 1'b1;
+      end
       if (core_checks && !core_sync_rst && mask_valid[lane] === 1'b1 && mask_ready[lane])
         take_row(lane);
     end
@@ -664,6 +676,7 @@ module care_raster_tb;
   // Checks start once each synchronized reset has risen, because outputs mean
   // nothing before the reset has acted.
   task automatic start_up();
+    ring_reset_held = 1'b0;
     fork
       begin
         @(negedge core_clk);
@@ -672,6 +685,8 @@ module care_raster_tb;
         core_checks = 1'b1;
         core_reset_seen();
         core_wait(1);
+        // Release the core no earlier than the ring, as the power-up order requires
+        wait (ring_reset_held);
         core_rst_n = 1'b1;
       end
       begin
@@ -690,6 +705,7 @@ module care_raster_tb;
         ring_rx_count = 0;
         ring_rx_frames.delete();
         ring_wait_cycles(1);
+        ring_reset_held = 1'b1;
         ring_rst_n = 1'b1;
       end
     join
@@ -698,31 +714,68 @@ module care_raster_tb;
     note("out of reset");
   endtask
 
-  // Measure the interval between the last rows of the first and last tiles
-  task automatic tile_interval(input int lanes [$], output real worst, output int worst_lane);
+  // Measure the sustained interval between the last rows of a lane's tiles
+  // The intervals before a lane's second and third tiles are left out. The lane starts
+  // with both tile buffers empty, and until its writer has run a tile ahead of the reader,
+  // a tile that takes longer to walk or write than the previous one takes to read shows.
+  localparam int FILL_TILES = 2;
+
+  task automatic tile_interval(input int lanes [$], output real sustained, output real worst,
+                               output int worst_lane);
     real interval;
+    longint span;
+    longint total_span;
+    int total_count;
     int count;
+    sustained = 0.0;
     worst = 0.0;
     worst_lane = -1;
+    total_span = 0;
+    total_count = 0;
     foreach (lanes[k]) begin
       count = last_row_cycle[lanes[k]].size();
-      if (count < 2) begin
+      if (count < FILL_TILES + 2) begin
         fail($sformatf("lane %0d returned %0d tiles, too few to measure", lanes[k], count));
         continue;
       end
-      interval = real'(last_row_cycle[lanes[k]][count - 1] - last_row_cycle[lanes[k]][0]) /
-                 real'(count - 1);
-      note($sformatf("lane %0d: %0d tiles, %.2f cycles per tile", lanes[k], count, interval));
+      span = last_row_cycle[lanes[k]][count - 1] - last_row_cycle[lanes[k]][FILL_TILES];
+      interval = real'(span) / real'(count - 1 - FILL_TILES);
+      total_span += span;
+      total_count += count - 1 - FILL_TILES;
+      note($sformatf("lane %0d: %0d tiles, %.2f cycles per tile from the third, %0d and %0d %s",
+                     lanes[k], count, interval,
+                     last_row_cycle[lanes[k]][1] - last_row_cycle[lanes[k]][0],
+                     last_row_cycle[lanes[k]][2] - last_row_cycle[lanes[k]][1],
+                     "before the second and third"));
       for (int t = 1; t < count; t++)
         if (last_row_cycle[lanes[k]][t] - last_row_cycle[lanes[k]][t - 1] > 64)
-          note($sformatf("lane %0d: tile %0d ends %0d cycles after tile %0d", lanes[k],
-                         last_row_serial[lanes[k]][t],
+          note($sformatf("lane %0d: tile %0d (lane tile %0d) ends %0d cycles after tile %0d",
+                         lanes[k], last_row_serial[lanes[k]][t], t + 1,
                          last_row_cycle[lanes[k]][t] - last_row_cycle[lanes[k]][t - 1],
                          last_row_serial[lanes[k]][t - 1]));
       if (interval > worst) begin
         worst = interval;
         worst_lane = lanes[k];
       end
+    end
+    if (total_count > 0)
+      sustained = real'(total_span) / real'(total_count);
+  endtask
+
+  // Find the longest wait from a lane's first command to the first offer of its row 0
+  task automatic first_tile_latency(input int lanes [$], output int latency);
+    int cycles;
+    latency = -1;
+    foreach (lanes[k]) begin
+      if (command_cycle[lanes[k]].size() == 0 || first_offer_cycle[lanes[k]].size() == 0) begin
+        fail($sformatf("lane %0d: no first tile to measure", lanes[k]));
+        continue;
+      end
+      cycles = int'(first_offer_cycle[lanes[k]][0] - command_cycle[lanes[k]][0]);
+      note($sformatf("lane %0d: row 0 of the first tile offered %0d cycles after its command",
+                     lanes[k], cycles));
+      if (cycles > latency)
+        latency = cycles;
     end
   endtask
 
@@ -773,8 +826,10 @@ module care_raster_tb;
     int tiles_per_lane = 60;
     int lanes [$] = '{0, 1, 2, 3};
     logic [31:0] value;
+    real sustained;
     real worst;
     int worst_lane;
+    int latency;
     int loop_cycles;
     int hold_total;
     int kind;
@@ -795,19 +850,18 @@ module care_raster_tb;
     ring_write(ADDR_LOOP_WORST, 32'hffffffff);
     ring_expect(ADDR_LOOP_WORST, 32'd0, "LOOP_WORST after clear");
 
-    // Open every lane with an all-FULL tile. Its 64 row writes follow a single fetch, the
-    // longest write tail that a tile can have, so the fill of the pipeline cannot show up
-    // as a one-off gap before the second tile and the interval measures the sustained rate.
+    // Send every lane its tiles from the mix, the first one included
     note($sformatf("running %0d tiles on each lane", tiles_per_lane));
     for (int step = 0; step < tiles_per_lane; step++)
       for (int lane = 0; lane < 4; lane++) begin
-        kind = (step == 0) ? 1 : pattern[(step + 3 * lane) % pattern.size()];
+        kind = pattern[(step + 3 * lane) % pattern.size()];
         command(lane, kind_root(kind, sixteen, full, empty, empty_end, step + lane));
       end
     wait_idle(tiles_per_lane * 64 * 4);
     note($sformatf("%0d tiles checked", tiles_checked));
 
-    tile_interval(lanes, worst, worst_lane);
+    tile_interval(lanes, sustained, worst, worst_lane);
+    first_tile_latency(lanes, latency);
     ring_read(ADDR_LOOP_WORST, value);
     loop_cycles = int'(value);
     hold_total = 0;
@@ -816,10 +870,13 @@ module care_raster_tb;
       hold_total += int'(value);
     end
     $display("FIGURE fetch_loop_cycles %0d", loop_cycles);
-    $display("FIGURE tile_interval_cycles %.2f", worst);
+    $display("FIGURE tile_interval_cycles %.2f", sustained);
+    $display("FIGURE first_tile_latency_cycles %0d", latency);
     $display("FIGURE fetch_hold_cycles %0d", hold_total);
+    if (sustained > 64.0)
+      fail($sformatf("tile interval %.2f is above 64.00", sustained));
     if (worst > 64.0)
-      fail($sformatf("tile interval %.2f on lane %0d is above 64.00", worst, worst_lane));
+      fail($sformatf("lane %0d returns a tile every %.2f cycles, above 64.00", worst_lane, worst));
     if (loop_cycles > 4)
       fail($sformatf("fetch loop %0d cycles is above 4", loop_cycles));
     if (loop_cycles != 4)
@@ -919,6 +976,7 @@ module care_raster_tb;
     int single [$];
     int lanes [$] = '{0, 2, 3};
     int tiles_per_lane = 40;
+    real sustained;
     real worst;
     int worst_lane;
 
@@ -933,7 +991,7 @@ module care_raster_tb;
     wait_loads();
 
     note("lanes 0, 2 and 3 walk 16-fetch tiles, lane 1 gets bursts of one-fetch tiles");
-    // Open with an all-FULL tile on each measured lane, as in the workload
+    // Open with an all-FULL tile on each measured lane
     for (int step = 0; step < tiles_per_lane; step++) begin
       foreach (lanes[k])
         command(lanes[k], step == 0 ? single[0] : sixteen[(step + 5 * k) % sixteen.size()]);
@@ -942,7 +1000,7 @@ module care_raster_tb;
           command(1, single[$urandom_range(single.size() - 1)]);
     end
     wait_idle(tiles_per_lane * 64 * 4);
-    tile_interval(lanes, worst, worst_lane);
+    tile_interval(lanes, sustained, worst, worst_lane);
     if (worst > 64.0)
       fail($sformatf("16-fetch lane %0d runs at %.2f cycles per tile beside one-fetch tiles",
                      worst_lane, worst));

@@ -11,6 +11,12 @@ module fakeram7_256x34 (
 
   logic [33:0] mem [256];
 
+  // Start from random words under +random_memories, as a macro does at power-up
+  initial
+    if ($test$plusargs("random_memories"))
+      foreach (mem[i])
+        mem[i] = 34'({$urandom, $urandom});
+
   // Read or write one word per enabled edge, output held otherwise
   always_ff @(posedge clk) begin
     if (ce_in) begin

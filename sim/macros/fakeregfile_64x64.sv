@@ -14,6 +14,12 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
+  // Start from random words under +random_memories, as a macro does at power-up
+  initial
+    if ($test$plusargs("random_memories"))
+      foreach (mem[i])
+        mem[i] = 64'({$urandom, $urandom});
+
   // Write the masked bits
   always_ff @(posedge wclk) begin
     if (wen_in)

@@ -43,7 +43,7 @@ scan: floorplan
 	@grep "scan: " $(RESULT_DIR)/logs/3_scan.log
 
 place: scan
-	@$(STAGE) 4_place $(RESULT_DIR)/4_place.odb $(RESULT_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/layout_boxes.tcl \
+	@$(STAGE) 4_place $(RESULT_DIR)/4_place.odb $(RESULT_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/pass_bands.tcl flow/layout_boxes.tcl \
 		$(CONSTRAINTS) $(SETTINGS) -- \
 		$(OPENROAD) flow/place.tcl
 	@for mode in func shift; do \
@@ -78,7 +78,7 @@ clean-flow:
 	rm -rf $(RESULT_DIR) $(PLATFORM_DIR)
 
 # Continuous integration: bench, coverage and mutants, the flow through placement, early sign-off, own checks
-.PHONY: ci ci-bench ci-early four-state four-state-selftest vt-mix vt-mix-selftest
+.PHONY: ci ci-bench ci-early random-start random-start-selftest four-state four-state-selftest vt-mix vt-mix-selftest
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -87,6 +87,13 @@ ci-bench:
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/4_place.odb --out build/signoff/ci_early
+
+random-start:
+	tests/random_start.sh -j $(THREADS) build/random_start
+
+# The check must fail on a bench copy that releases the core before the ring at power-up
+random-start-selftest:
+	tests/random_start_selftest.sh -j $(THREADS) build/random_start/selftest
 
 four-state: synth
 	tests/four_state.sh $(RESULT_DIR)/1_synth.v build/four_state
@@ -106,6 +113,8 @@ vt-mix-selftest: place
 
 ci:
 	$(MAKE) ci-bench
+	$(MAKE) random-start
+	$(MAKE) random-start-selftest
 	$(MAKE) place
 	$(MAKE) ci-early
 	$(MAKE) check-floorplan
@@ -140,8 +149,10 @@ define stage_reports
 		-rd png_file=$(RESULT_DIR)/reports/$(1).png -rd width=1600 -rd height=1000
 	@$(STAGE) $(1)_vt_mix $(RESULT_DIR)/reports/$(1)_vt_mix.txt $(RESULT_DIR)/$(1).odb tests/vt_mix.tcl -- \
 		sh -c 'VT_MIX_ODB=$(RESULT_DIR)/$(1).odb openroad -exit -no_init tests/vt_mix.tcl > $(RESULT_DIR)/reports/$(1)_vt_mix.txt'
+	@$(STAGE) $(1)_hold_buffers $(RESULT_DIR)/reports/$(1)_hold_buffers.txt $(RESULT_DIR)/$(1).odb flow/report_hold_buffers.tcl -- \
+		env ODB=$(RESULT_DIR)/$(1).odb REPORT=$(RESULT_DIR)/reports/$(1)_hold_buffers.txt openroad -exit -no_init flow/report_hold_buffers.tcl
 	@cat $(RESULT_DIR)/reports/$(1)_summary_func.txt $(RESULT_DIR)/reports/$(1)_summary_shift.txt \
-		$(RESULT_DIR)/reports/$(1)_vt_mix.txt
+		$(RESULT_DIR)/reports/$(1)_vt_mix.txt $(RESULT_DIR)/reports/$(1)_hold_buffers.txt
 endef
 
 cts: place

@@ -142,10 +142,13 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode eq "flow"} {
     set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-    set_input_delay {*}$pass_outside -max $scan_budget [get_ports scan_en] -add_delay
-    set_input_delay {*}$pass_outside -min 0 [get_ports scan_en] -add_delay
-    set_input_delay {*}$ring_outside -max $scan_budget [get_ports scan_en] -add_delay
-    set_input_delay {*}$ring_outside -min 0 [get_ports scan_en] -add_delay
+    # The tester changes scan_en only while every clock is stopped, so it has no hold relation to any
+    # clock edge, and the flow spends no hold buffers on the SE pins. The flow leaves scan_en free only
+    # so that both the D and the SI paths of every scan flop take part in repair.
+    set_false_path -hold -from [get_ports scan_en]
+
+    # Keep clock slews for the tree builder well under the sign-off limit of 60 ps at TT
+    set_max_transition 60 -clock_path [all_clocks]
 
     # Give the scan ports the shift period, the only one in which they switch, so that
     # the flow sizes their paths for shift and still repairs hold on them.

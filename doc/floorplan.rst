@@ -129,13 +129,15 @@ without any instance path in the script.
        hold buffers each (about 35 um2 a pair), which the 4.5 um of rows
        between the keep-outs hold at under 20% density
    * - channel between bank rows
-     - 22.80 um
+     - 20.64 um
      - arbiter, issue register and bank select, about 450 um2 on 51 um of
        width, near 40% density
    * - north and south strips
-     - 4.44 and 3.24 um
-     - the two pass-through stages, 513 flops of 0.365 um2 along each edge
-       (nominal 4.32 um, moved by the 2.16 um grid)
+     - 4.44 and 5.40 um
+     - the two pass-through stages, 521 cells in a band of eight rows along
+       each edge (nominal 4.32 um; the north row is rounded down and the
+       south row up onto the 2.16 um grid, so each strip keeps at least
+       nine whole rows)
    * - walker gap
      - 8.64 um
      - node registers and decode between the bank select and the stacks
@@ -166,7 +168,7 @@ The resulting macro positions (lower-left corners in um):
      - (28.458, 69.120), (54.810, 69.120)
    * - banks 4 to 7, south row
      - MY, R0
-     - as above at y = 4.320
+     - as above at y = 6.480
    * - stack RAM of lanes 0 to 3
      - R0
      - x = 72.360, y = 97.200, 69.120, 38.880, 10.800 (one in each quarter
@@ -177,7 +179,7 @@ The resulting macro positions (lower-left corners in um):
        (159.678, 82.080)
    * - buffers of lanes 2 and 3
      - MY, R0
-     - as above at y = 4.320
+     - as above at y = 6.480
 
 Each pair is mirrored so that the pins of both macros (all on the west edge
 in R0) face the channel between them.
@@ -215,15 +217,160 @@ Tap cells (``TAPCELL_ASAP7_75t_L``) go in every row at most 25 um apart and at
 the end of every row segment, so short segments beside the macros get their
 taps too.
 
-The power grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6
-straps (0.288 um, 5.4 um pitch) over the whole core and the macros, M7 straps
-(0.544 um, 10.8 um pitch) that carry the M6 straps to the mesh, and an M8 and
-M9 mesh (1.6 um, 10.8 um pitch) with the supply pins on M9. A macro grid joins
-each macro's M4 supply bars to the M5 straps over it. The M6 to M7 cuts use a
-cut pitch of 0.34 by 0.08 um and the M8 to M9 cuts 0.114 um, since pdngen's
-default arrays break the via spacing rules there. M8 and M9 get a resistance
-with ``set_layer_rc``, since the platform leaves them at zero.
-``check_power_grid`` must find VDD and VSS fully connected.
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid at the end of the floorplan stage. M8 and M9
+carry only supply, and signals use M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on every row boundary
+   * - M5
+     - 0.12 um
+     - 5.4 um, 2.16 um over macros
+     - joins the rails and the macros' M4 bars
+   * - M6
+     - 0.288 um
+     - 5.4 um, 2.16 um over macros
+     - joins M5 to M7
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - carries the M6 straps to the mesh
+   * - M8
+     - 2.0 um
+     - 5.4 um
+     - mesh, horizontal
+   * - M9
+     - 2.0 um
+     - 5.4 um
+     - mesh, vertical, with the supply pins
+
+M8 and M9 are drawn at the kit's maximum width of 2 um with 0.7 um between
+the nets. The deck's 1 um spacing rule for wide metal flags that, as it does on
+stock blocks, and sign-off does not judge it. The M6 to M7 cuts use a cut pitch
+of 0.34 by 0.08 um in the core and 0.08 by 0.08 um over the macros, and the M8
+to M9 cuts 0.114 um, because pdngen's default arrays break the via spacing
+rules there. ``check_power_grid`` must find VDD and VSS fully connected.
+
+The grid is fed by one VDD and one VSS bump every 50 um, each over the net's M9
+straps under its 16 um pad. Both arrays are centred on the die with VSS half a
+pitch from VDD in both directions, and every pad lies inside the die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 35 15
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Bumps
+   * - VDD
+     - 17.66, 67.66, 117.66, 167.66
+     - 33.32, 83.32
+     - 8
+   * - VSS
+     - 42.66, 92.66, 142.66
+     - 8.32, 58.32, 108.32
+     - 9
+
+``flow/power_sources.py`` writes these feed points into
+``signoff/power_sources.toml`` from the routed database, so you must run it
+again after every change to M9:
+
+.. code-block:: text
+
+   ODB=build/care_raster/6_final.odb openroad -python -exit flow/power_sources.py
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Sign-off takes M8 and M9 at M7's 0.401 ohm a square, since the kit gives them
+no resistance, and not at the ``set_layer_rc`` figures of the flow. The mesh
+is therefore no better than its width, and at the 118.5 mW of macro power that
+sign-off takes (each macro's clocks at the full rate plus the specification's
+macro power) the drop has two parts:
+
+* A gradient across the M8 and M9 mesh from the bumps to the tile buffers,
+  which draw 7.8 mW each. The old array, anchored at the die's corner, gave
+  VDD 8 bumps and VSS only 6, and left VSS a 50 um strip along the south edge
+  with no bump over the tile buffers of lanes 2 and 3, so VSS was the worse
+  rail.
+* A local drop at the stack RAMs (6 um high), which reach the single M7 strap
+  of each net over them through three V6 arrays of six cuts. With M8, M9 and
+  their vias made ideal, the worst drop falls from 44.0 to 17.9 mV and moves
+  to these RAMs.
+
+The variants below were measured on the placed database, each with the grid
+rebuilt by ``flow/pdn_rebuild.tcl`` and its own feed points, so only the grid
+differs. ``flow/pdn_ir.tcl`` solves each net with sign-off's resistances, the
+workload's activity from a sign-off power run and the macros at sign-off's
+power. Wires are estimated from placement, so the logic draws about 6 mW
+instead of the routed 12 mW. ``flow/ir_map.py`` prints the worst drop and draws
+``VDD.png`` and ``VSS.png`` beside the voltage files.
+
+.. code-block:: text
+
+   ODB=4_place.odb PDN=variant.tcl OUT=6_final.odb openroad -threads 3 -exit -no_init flow/pdn_rebuild.tcl
+   ODB=6_final.odb OUT=power_sources.toml openroad -python -exit flow/power_sources.py
+   ODB=6_final.odb SOURCES=power_sources.toml ACTIVITY=activity.tcl OUT_DIR=ir openroad -threads 3 -exit -no_init flow/pdn_ir.tcl
+   python3 flow/ir_map.py ir
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Grid and feed points
+     - VDD
+     - VSS
+     - Worst place
+   * - grid of run r04, corner-anchored array (8 and 6 bumps)
+     - 5.52%
+     - 6.98%
+     - tile buffers
+   * - M9 at 2.0 um and 5.4 um pitch
+     - 4.43%
+     - 5.60%
+     - tile buffers, stack RAM
+   * - centred array, VDD and VSS rows 25 um apart (8 and 8)
+     - 5.91%
+     - 5.99%
+     - tile buffers, stack RAM
+   * - centred array, staggered (8 and 9)
+     - 4.56%
+     - 3.94%
+     - tile buffers, stack RAM
+   * - 0.08 um V6 cut pitch over the macros
+     - 5.23%
+     - 6.65%
+     - tile buffers
+   * - M9 and the staggered centred array
+     - 4.05%
+     - 3.60%
+     - tile buffers, stack RAM
+   * - all three, the current grid
+     - 3.78%
+     - 3.02%
+     - tile buffers, stack RAM
+
+On the grid of run r04 this estimate reads 5.52% and 6.98% where sign-off read
+3.29% and 4.08% on the routed database, so it reads about 1.7 times higher.
+The ratios between variants are what it is for. Scaled by the same factor,
+the current grid should read about 2.3% on VDD and 1.8% on VSS at sign-off.
+Only a sign-off run on a routed database of this grid can confirm that. With
+M8, M9 and their vias made ideal, the current grid still reads 13.8 mV on VDD
+and 14.1 mV on VSS at a tile buffer and a stack RAM, so most of what remains
+lies between the macros and M7.
 
 Scan
 ----
@@ -236,16 +383,35 @@ the starting cell area in the database for the floorplan check.
 Placement
 ---------
 
+Before global placement, ``flow/pass_bands.tcl`` places the pass-through's
+two stages from the data flow. The first stage (512 data flops,
+``first_valid`` and the eight first-stage clock gates) goes into the six
+inner rows of an eight-row band along the north edge, and the second stage
+into the same rows along the south edge. Each flop is centred under (or over)
+its own pin, and each clock gate at the middle of its 64-bit slice. The cells
+are dealt to the six rows in turn in pin order, so a row holds every sixth
+bit and no flop sits more than about 1 um from its pin's x. The two rows next
+to each edge are left free for the port buffers. The band cells are fixed
+during global placement, so the rest of the logic is placed around them, and
+released afterwards so that later legalization can still move them. The hop
+between the stages then crosses the macro field as a straight north to south
+wire of about 105 um.
+
 Placement is timing driven with the flow's constraints, in which ``scan_en``
-is free so that shift paths take part in repair. After global placement the
-chains are stitched by location: chains 0 to 5 take the ``core_clk`` flops in
-six bands from north to south, chain 6 the ``pass_clk`` flops and chain 7 the
-``ring_clk`` flops. Each chain runs east along the upper half of its band and
-back along the lower half, so both of its ends lie near the west edge. A
-synchronizer's second stage always follows its first stage on the chain, so a
-first stage drives nothing but its second stage and no chain ends on one.
-Then the ports are buffered, slew and capacitance are repaired, and the cells
-are legalized.
+is free so that shift paths take part in repair. Hold from ``scan_en`` itself
+is not timed there, because the tester changes it only with the clocks
+stopped (the specification's scan section), and otherwise hold repair would
+buffer every SE pin. After global placement the chains are stitched by
+location: chains 0 to 5 take the ``core_clk`` flops in six bands of equal
+flop count from north to south, chain 6 the ``pass_clk`` flops and chain 7 the
+``ring_clk`` flops. The flops of one clock gate stay together on a chain, in
+location order, because a link between two gated branches of the tree carries
+their skew and needs hold buffers. Each chain runs east along the upper half
+of its band and back along the lower half, so both of its ends lie near the
+west edge. A synchronizer's second stage always follows its first stage on
+the chain, so a first stage drives nothing but its second stage and no chain
+ends on one. Then the ports are buffered, slew and capacitance are repaired,
+and the cells are legalized.
 
 The placed timing is reported for both sign-off modes, setup at SS and hold at
 FF, with ideal clocks and estimated wires, in

@@ -136,7 +136,8 @@ set store_x0 [expr {$core_llx + $host_strip}]
 set pair_width [expr {2 * $bank_width + $store_channel}]
 set store_x1 [expr {$store_x0 + 2 * $pair_width + $back_gap}]
 set bank_top [expr {$core_ury - $edge_strip - $bank_height}]
-set bank_bottom [expr {$core_lly + $edge_strip}]
+# Round the south row up onto the pin grid, so that the south strip keeps the pass-through band's rows
+set bank_bottom [snap_up [expr {$core_lly + $edge_strip}] $macro_y_grid]
 if {$bank_top - ($bank_bottom + $bank_height) < 12.0} {
     error "floorplan: core height [format %.2f $core_height] um leaves under 12 um between the bank rows"
 }
@@ -163,7 +164,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     if {$lane < 2} {
         set y [expr {$core_ury - $edge_strip - $buffer_height}]
     } else {
-        set y [expr {$core_lly + $edge_strip}]
+        set y $bank_bottom
     }
     place_at [lindex $tile_buffers [expr {2 * $lane}]] $x $y MY
     place_at [lindex $tile_buffers [expr {2 * $lane + 1}]] [expr {$x + $buffer_width + $lane_channel}] $y R0

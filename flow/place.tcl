@@ -26,8 +26,15 @@ if {[file size $setup_report] > 0} {
     error "place: check_setup found problems, see $setup_report"
 }
 
+# Place the pass-through's first stage under the north pins and its second stage over the south pins
+source flow/pass_bands.tcl
+set first_band [place_pass_band north $pass_band_rows 2 first_slice first_valid pass_in_valid {pass_in_data[%d]} u_first_gate]
+set second_band [place_pass_band south $pass_band_rows 2 second_inverted second_valid pass_out_valid {pass_out_data[%d]} u_second_gate]
+
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density
+
+release_pass_band [concat $first_band $second_band]
 
 # Stitch the scan chains by location
 source flow/stitch.tcl
@@ -42,6 +49,8 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_pass_band_offsets first_slice {pass_in_data[%d]}
+report_pass_band_offsets second_inverted {pass_out_data[%d]}
 
 # Connect the supplies of the cells that placement added, and stop on any left open
 global_connect

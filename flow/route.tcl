@@ -39,6 +39,7 @@ foreach round {1 2} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+    repair_design -slew_margin 10 -cap_margin 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $result_dir/reports/5_route_congestion_repair_$round.rpt

@@ -80,6 +80,7 @@ set supply_layer_top M9
 
 # Placement
 set place_density 0.62
+set pass_band_rows 8
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -88,7 +89,7 @@ set clock_wire_layer M5
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set port_skew_limit_pct 5
 set setup_margin_ps 25
-set hold_margin_ps 20
+set hold_margin_ps 5
 
 # Routing
 set layer_adjustment 0.25

@@ -34,6 +34,20 @@ proc second_stage_of {first} {
     error "stitch: no second stage found after [$first getName]"
 }
 
+# Return the name of the clock gate that clocks a flop, or an empty string for a flop on a free branch
+proc clock_gate_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 proc location_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -118,42 +132,63 @@ proc stitch_scan_chains {chains_by_clock first_stage_pattern} {
 
     set stitched 0
     dict for {clock chain_numbers} $chains_by_clock {
+        # Keep the flops of each clock gate together, since links between gated branches of the tree
+        # carry their skew and each needs hold buffers
+        set gated {}
         set units {}
         foreach flop [scan_flops_on_clock $clock] {
             set name [$flop getName]
             if {[dict exists $second_stages $name]} {
                 continue
             }
+            set gate [clock_gate_of $flop]
             if {[dict exists $pairs $name]} {
                 lappend units [list $flop [dict get $pairs $name]]
+            } elseif {$gate ne ""} {
+                dict lappend gated $gate [list $flop]
             } else {
                 lappend units [list $flop]
             }
         }
+        dict for {gate members} $gated {
+            lappend units [snake_order $members]
+        }
         if {[llength $units] == 0} {
             error "stitch: no scan flop on $clock"
         }
+        puts "stitch: $clock, [dict size $gated] clock gates kept whole on their chains"
 
-        # Split the clock's flops into bands from north to south, one chain each
+        # Split the clock's flops into bands from north to south of equal flop counts, one chain each
         set located {}
+        set total 0
         foreach unit $units {
             lappend located [list [lindex [location_of [lindex $unit 0]] 1] $unit]
+            incr total [llength $unit]
         }
         set located [lsort -integer -index 0 -decreasing $located]
         set count [llength $chain_numbers]
-        set total [llength $located]
-        for {set band 0} {$band < $count} {incr band} {
-            set first [expr {$band * $total / $count}]
-            set last [expr {($band + 1) * $total / $count - 1}]
-            set band_units {}
-            foreach entry [lrange $located $first $last] {
-                lappend band_units [lindex $entry 1]
+        set band 0
+        set band_units {}
+        set band_flops 0
+        set taken 0
+        foreach entry $located {
+            set unit [lindex $entry 1]
+            lappend band_units $unit
+            incr band_flops [llength $unit]
+            incr taken [llength $unit]
+            if {$taken >= ($band + 1) * $total / $count || $taken == $total} {
+                set flops [snake_order $band_units]
+                set index [lindex $chain_numbers $band]
+                connect_chain $index $flops
+                incr stitched [llength $flops]
+                puts "stitch: chain $index on $clock, [llength $flops] flops"
+                incr band
+                set band_units {}
+                set band_flops 0
             }
-            set flops [snake_order $band_units]
-            set index [lindex $chain_numbers $band]
-            connect_chain $index $flops
-            incr stitched [llength $flops]
-            puts "stitch: chain $index on $clock, [llength $flops] flops"
+        }
+        if {$band != $count} {
+            error "stitch: $clock filled $band of $count chains"
         }
     }
 

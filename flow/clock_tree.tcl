@@ -210,3 +210,53 @@ proc report_port_register_arrival {limit_pct {channel stdout}} {
     }
     return $outside
 }
+
+# Return the mean clock arrival at SS over the flops whose names match a pattern
+proc mean_flop_arrival {pattern clock} {
+    set total 0.0
+    set count 0
+    foreach cell [get_cells $pattern] {
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            set total [expr {$total + [pin_clock_arrival $pin $clock ss]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "mean_flop_arrival: no register matches $pattern"
+    }
+    return [expr {$total / $count}]
+}
+
+# Clock the pass-through's south stage later than its north stage by buffers ahead of each
+# second-stage clock gate and the second valid flop, until the north stage sits offset_ps before the
+# mean arrival at SS. The inputs then meet hold with their short paths and no delay cells, while both
+# stages stay within the port skew limit.
+proc offset_pass_stages {offset_ps buffer_cell max_buffers} {
+    set targets [concat [get_pins u_pass_pipe.g_slice*.u_second_gate.u_icg/CLK] \
+        [get_pins u_pass_pipe.second_valid_reg/CLK]]
+    if {[llength $targets] != 9} {
+        error "offset_pass_stages: found [llength $targets] second-stage clock pins, not 9"
+    }
+    for {set added 0} {$added <= $max_buffers} {incr added} {
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival pass_clk ss]
+        set north [expr {[mean_flop_arrival u_pass_pipe.g_slice*.first_slice*_reg pass_clk] - $mean}]
+        set south [expr {[mean_flop_arrival u_pass_pipe.g_slice*.second_inverted*_reg pass_clk] - $mean}]
+        puts [format "offset_pass_stages: %d buffers, north stage %+.1f ps and south stage %+.1f ps from the mean at SS" \
+            $added $north $south]
+        if {$north <= -$offset_ps || $added == $max_buffers} {
+            break
+        }
+        set index 0
+        foreach pin $targets {
+            set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$db_inst getLocation] x y
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkbuf_pass_delay_${added}_$index
+            incr index
+        }
+    }
+    estimate_parasitics -placement
+}

@@ -51,6 +51,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/care_raster_flow.sdc
 set_dont_use $dont_use
+
+# Clock the pass-through's north stage ahead of its south stage
+offset_pass_stages $pass_stage_offset_ps $clock_delay_buffer 3
 report_clock_skew -setup -scenes ss -digits 1
 report_clock_skew -hold -scenes ff -digits 1
 report_macro_clock_arrival

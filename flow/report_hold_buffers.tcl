@@ -7,7 +7,7 @@ read_platform_lefs
 read_stage $::env(ODB)
 set block [ord::get_db_block]
 
-# Return the class of one load pin: a macro input, a scan input, a flop's data or scan-enable input,
+# Return the class of one load pin: a macro input, a flop's scan input, scan enable or data input,
 # a clock gate or other logic
 proc load_class {iterm} {
     set inst [$iterm getInst]
@@ -18,7 +18,10 @@ proc load_class {iterm} {
     }
     set name [$master getName]
     if {[string match SDF* $name] || [string match DFF* $name]} {
-        return [expr {$pin eq "SI" ? "scan" : "data"}]
+        if {$pin in {SI SE}} {
+            return [expr {$pin eq "SI" ? "scan" : "enable"}]
+        }
+        return data
     }
     if {[string match ICG* $name]} {
         return gate
@@ -26,7 +29,7 @@ proc load_class {iterm} {
     return logic
 }
 
-# Follow each hold buffer forward through other hold buffers to the loads that end its chain
+# Follow each hold buffer forward through other hold buffers and plain buffers to the loads that end its chain
 set hold_buffers {}
 foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} {
@@ -34,7 +37,7 @@ foreach inst [$block getInsts] {
     }
 }
 set counts {}
-foreach class {macro scan data gate port logic} {
+foreach class {macro scan enable data gate port logic} {
     dict set counts $class 0
 }
 foreach inst $hold_buffers {
@@ -51,7 +54,7 @@ foreach inst $hold_buffers {
                 continue
             }
             set load [$iterm getInst]
-            if {[string match hold* [$load getName]]} {
+            if {[string match hold* [$load getName]] || [string match BUF* [[$load getMaster] getName]]} {
                 lappend nets [[$load getFirstOutput] getNet]
             } else {
                 dict set classes [load_class $iterm] 1
@@ -59,7 +62,7 @@ foreach inst $hold_buffers {
         }
     }
     # Count a buffer once, under the first class that it serves in this order
-    foreach class {macro scan data gate port logic} {
+    foreach class {macro scan enable data gate port logic} {
         if {[dict exists $classes $class]} {
             dict incr counts $class
             break
@@ -74,7 +77,7 @@ foreach inst [$block getInsts] {
 }
 set lines [list [format "hold buffers: %d in %s, for %d flops and %d cells" [llength $hold_buffers] $::env(ODB) \
     $flops [llength [$block getInsts]]]]
-foreach class {macro scan data gate port logic} {
+foreach class {macro scan enable data gate port logic} {
     lappend lines [format "hold buffers: %-6s %6d" $class [dict get $counts $class]]
 }
 set channel [open $::env(REPORT) w]

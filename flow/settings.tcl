@@ -88,6 +88,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set port_skew_limit_pct 5
+set pass_stage_offset_ps 20
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set setup_margin_ps 25
 set hold_margin_ps 5
 

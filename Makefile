@@ -127,15 +127,16 @@ ci:
 	@echo "ci: all checks passed"
 
 # Clock tree, routing, fill and hand-off views
-VIEW_DIR := $(RESULT_DIR)/views
+HANDOFF_DIR ?= build/handoff
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+export HANDOFF_DIR
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CUT_LAYERS := 21/0 25/0 35/0 45/0 55/0 65/0 75/0 85/0
 
-.PHONY: cts route final views eco power-sources signoff
+.PHONY: cts route final netlist views views-withdrawn-selftest eco power-sources signoff
 
 # Timing of both modes, picture and Vt mix of a stage, with the parasitics in $(2) if given
 define stage_reports
@@ -168,7 +169,10 @@ route: cts
 	$(call stage_reports,5_route,$(RESULT_DIR)/5_route.spef)
 
 final: route
-	@$(STAGE) 6_final $(RESULT_DIR)/6_final.def $(RESULT_DIR)/5_route.odb flow/final.tcl flow/layout_boxes.tcl $(SETTINGS) -- \
+	@$(STAGE) 5_eco $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_route.odb $(RESULT_DIR)/5_route.spef flow/eco.tcl \
+		flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/eco.tcl
+	@cat $(RESULT_DIR)/reports/5_eco_summary.txt
+	@$(STAGE) 6_final $(RESULT_DIR)/6_final.def $(RESULT_DIR)/5_eco.odb flow/final.tcl flow/layout_boxes.tcl $(SETTINGS) -- \
 		$(OPENROAD) flow/final.tcl
 	@$(STAGE) 6_final_gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/stream_gds.py $(PLATFORM_STAMP) -- \
 		klayout -zz -r flow/stream_gds.py -rd design_name=$(DESIGN) -rd def_file=$(RESULT_DIR)/6_final.def \
@@ -179,38 +183,80 @@ final: route
 		env STAGE=6_final $(OPENROAD) flow/extract.tcl
 	$(call stage_reports,6_final,$(RESULT_DIR)/6_final.spef)
 
-# Netlist, parasitics, constraints, abstract, timing models and GDS for integration
-views: final
-	@$(STAGE) views $(VIEW_DIR)/$(DESIGN).lef $(RESULT_DIR)/6_final.def $(RESULT_DIR)/6_final.spef $(RESULT_DIR)/6_final.gds \
-		flow/views.tcl $(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/views.tcl
-	@for corner in SS TT FF; do \
-		$(STAGE) views_lib_$$corner $(VIEW_DIR)/$(DESIGN)_$$corner.lib $(VIEW_DIR)/$(DESIGN).v $(RESULT_DIR)/6_final.spef \
-			flow/views_lib.tcl $(CONSTRAINTS) $(SETTINGS) -- env CORNER=$$corner $(OPENROAD) flow/views_lib.tcl || exit 1; \
-	done
-	@ls -l $(VIEW_DIR)
+VIEW_CHECK := python3 flow/views_check.py --log-dir $(RESULT_DIR)/logs/views_check
+VIEW_READ := flow/views_read.tcl flow/views_check.py
 
-# Scripted ECO on the routed database, run only when asked
+# Final netlist with and without supply pins, each linked again by the timer
+netlist: final
+	@$(STAGE) 6_final_netlist $(RESULT_DIR)/6_final_pg.v $(RESULT_DIR)/6_final.odb flow/views_netlist.tcl \
+		flow/views_read.tcl flow/views_check.py $(SETTINGS) -- sh -c '$(OPENROAD) flow/views_netlist.tcl && \
+		$(VIEW_CHECK) netlist $(RESULT_DIR)/6_final.v && $(VIEW_CHECK) netlist $(RESULT_DIR)/6_final_pg.v'
+
+# Hand-off set from the final database and the sign-off run, each view read back by the tool that uses it
+HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN).v
+
+views: netlist
+	@mkdir -p $(HANDOFF_DIR)
+	@$(STAGE) views_netlist $(HANDOFF_DIR)/$(DESIGN)_pg.v $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final_pg.v -- \
+		sh -c 'cp $(RESULT_DIR)/6_final.v $(HANDOFF_NETLIST) && cp $(RESULT_DIR)/6_final_pg.v $(HANDOFF_DIR)/$(DESIGN)_pg.v'
+	@$(STAGE) views_lef $(HANDOFF_DIR)/$(DESIGN)_pins.rst $(RESULT_DIR)/6_final.odb $(RESULT_DIR)/6_final.def \
+		$(RESULT_DIR)/6_final.v flow/views.tcl flow/views_pin_table.py $(VIEW_READ) $(SETTINGS) -- \
+		sh -c '$(OPENROAD) flow/views.tcl && \
+		$(VIEW_CHECK) lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_NETLIST) --def $(RESULT_DIR)/6_final.def && \
+		python3 flow/views_pin_table.py $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_pins.rst'
+	@for corner in SS TT FF; do \
+		$(STAGE) views_lib_$$corner $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.spef \
+			flow/views_lib.tcl $(VIEW_READ) $(CONSTRAINTS) $(SETTINGS) -- sh -c "env CORNER=$$corner $(OPENROAD) flow/views_lib.tcl && \
+			$(VIEW_CHECK) liberty $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --netlist $(HANDOFF_NETLIST)" || exit 1; \
+	done
+	@$(VIEW_CHECK) corners $(HANDOFF_DIR)/$(DESIGN)_SS.lib --faster $(HANDOFF_DIR)/$(DESIGN)_TT.lib $(HANDOFF_DIR)/$(DESIGN)_FF.lib
+	@$(STAGE) views_spef $(HANDOFF_DIR)/$(DESIGN).spef $(RESULT_DIR)/6_final.spef $(HANDOFF_NETLIST) $(VIEW_READ) $(SETTINGS) -- \
+		sh -c 'cp $(RESULT_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN).spef.new && \
+		$(VIEW_CHECK) spef $(HANDOFF_DIR)/$(DESIGN).spef.new --netlist $(HANDOFF_NETLIST) && \
+		mv $(HANDOFF_DIR)/$(DESIGN).spef.new $(HANDOFF_DIR)/$(DESIGN).spef'
+	@for mode in func shift; do \
+		$(STAGE) views_sdc_$$mode $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.spef \
+			flow/views_sdc.tcl $(VIEW_READ) $(CONSTRAINTS) $(SETTINGS) -- sh -c "env MODE=$$mode $(OPENROAD) flow/views_sdc.tcl && \
+			$(VIEW_CHECK) sdc $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc --netlist $(HANDOFF_NETLIST) --spef $(RESULT_DIR)/6_final.spef" \
+			|| exit 1; \
+	done
+	@$(STAGE) views_gds $(HANDOFF_DIR)/$(DESIGN).gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/views_gds.py \
+		flow/views_check.py -- sh -c 'cp $(RESULT_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds.new && \
+		$(VIEW_CHECK) gds $(HANDOFF_DIR)/$(DESIGN).gds.new --def $(RESULT_DIR)/6_final.def && \
+		mv $(HANDOFF_DIR)/$(DESIGN).gds.new $(HANDOFF_DIR)/$(DESIGN).gds'
+	@$(STAGE) views_platform $(HANDOFF_DIR)/setup_platform.sh flow/setup_platform.sh -- \
+		cp flow/setup_platform.sh $(HANDOFF_DIR)/setup_platform.sh
+	@echo "views: copying the sign-off reports from $(SIGNOFF_DIR)"
+	@python3 flow/views_signoff.py $(SIGNOFF_CONFIG) $(SIGNOFF_DIR) $(HANDOFF_DIR) $(RESULT_DIR)/6_final.odb
+	@python3 flow/views_manifest.py $(HANDOFF_DIR)
+	@WITHDRAWN_WORK_DIR=$(RESULT_DIR)/withdrawn_macro tests/withdrawn_macro.sh handoff $(HANDOFF_DIR)
+	@cat $(HANDOFF_DIR)/MANIFEST.txt
+
+# The withdrawn-RAM test must fail on hand-off sets with the name planted into a view
+views-withdrawn-selftest:
+	tests/withdrawn_macro_selftest.sh $(HANDOFF_DIR) $(dir $(RESULT_DIR))withdrawn_macro_selftest
+
+# ECO stage alone, on the routed database and parasitics already in the result folder
 eco:
-	@$(STAGE) 6_eco $(RESULT_DIR)/reports/6_eco_summary.txt $(RESULT_DIR)/6_final.def flow/eco.tcl $(CONSTRAINTS) $(SETTINGS) -- \
-		$(OPENROAD) flow/eco.tcl
-	@$(STAGE) 6_final_gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/stream_gds.py $(PLATFORM_STAMP) -- \
-		klayout -zz -r flow/stream_gds.py -rd design_name=$(DESIGN) -rd def_file=$(RESULT_DIR)/6_final.def \
-		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(abspath $(GDS_LEFS))" -rd gds_files="$(CELL_GDS)" \
-		-rd black_box_cells="fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64" \
-		-rd required_via_layers="$(CUT_LAYERS)" -rd out_file=$(RESULT_DIR)/6_final.gds
-	@cat $(RESULT_DIR)/reports/6_eco_summary.txt
+	@$(STAGE) 5_eco $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_route.odb $(RESULT_DIR)/5_route.spef flow/eco.tcl \
+		flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/eco.tcl
+	@cat $(RESULT_DIR)/reports/5_eco_summary.txt
 
 # Feed points of the IR-drop check from the final M9 straps
 power-sources: final
 	ODB=$(RESULT_DIR)/6_final.odb OUT=signoff/power_sources.toml openroad -python -exit flow/power_sources.py
 
-# Build to GDS, then run sign-off and the project's own checks, and fail if any of them failed
-signoff: views power-sources
+# Build to GDS, then run sign-off and the project's own checks, and fail if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: netlist power-sources
 	@status=0; \
 	echo "signoff: signoff run signoff/$(DESIGN).toml"; \
-	signoff run signoff/$(DESIGN).toml -D result=$(RESULT_DIR) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D result=$(RESULT_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff: scan shift simulation of the final database"; \
+	RESULT_DIR=$(RESULT_DIR) tests/scan_shift.sh -o $(RESULT_DIR)/scan_shift $(RESULT_DIR)/6_final.odb || status=1; \
 	echo "signoff: four-state simulation of the final netlist"; \
-	tests/four_state.sh $(VIEW_DIR)/$(DESIGN).v $(RESULT_DIR)/four_state || status=1; \
+	tests/four_state.sh $(RESULT_DIR)/6_final.v $(RESULT_DIR)/four_state || status=1; \
 	echo "signoff: Vt mix of the final database"; \
 	VT_MIX_ODB=$(RESULT_DIR)/6_final.odb openroad -exit -no_init tests/vt_mix.tcl || status=1; \
 	echo "signoff: floorplan and scan checks"; \

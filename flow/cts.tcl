@@ -51,9 +51,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/care_raster_flow.sdc
 set_dont_use $dont_use
-
-# Clock the pass-through's north stage ahead of its south stage
-offset_pass_stages $pass_stage_offset_ps $clock_delay_buffer 3
 report_clock_skew -setup -scenes ss -digits 1
 report_clock_skew -hold -scenes ff -digits 1
 report_macro_clock_arrival
@@ -64,8 +61,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
-# Repair hold at FF
+# Repair hold at FF with the delay cells too, which the dont-use list bars elsewhere. One HB4 gives
+# the delay of three BUFx2, and the pass-through inputs alone need about 60 ps each at FF.
+set delay_cells [get_lib_cells [lmap pattern $hold_delay_cells {string cat */ $pattern}]]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+set_dont_use $delay_cells
 
 # Legalize
 detailed_placement

@@ -21,6 +21,7 @@ foreach pattern $dont_use_cells {
     lappend dont_use {*}[get_lib_cells -quiet */$pattern]
 }
 set_dont_use $dont_use
+set delay_cells [get_lib_cells [lmap pattern $hold_delay_cells {string cat */ $pattern}]]
 
 # Route globally, and stop on any overflow
 pin_access
@@ -38,7 +39,9 @@ foreach round {1 2} {
     report_worst_slack -min -digits 1
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+    unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps
+    set_dont_use $delay_cells
     repair_design -slew_margin 10 -cap_margin 10
     global_route -start_incremental
     detailed_placement

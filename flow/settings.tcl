@@ -88,10 +88,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set port_skew_limit_pct 5
-set pass_stage_offset_ps 20
-set clock_delay_buffer BUFx4_ASAP7_75t_L
 set setup_margin_ps 25
 set hold_margin_ps 5
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing
 set layer_adjustment 0.25

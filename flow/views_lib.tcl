@@ -6,11 +6,14 @@ set_thread_count $thread_count
 
 # Load one corner alone, since with several loaded every model takes the slow clock-to-output
 set corner $::env(CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+file mkdir $handoff_dir
 read_platform_lefs
+source $platform_dir/liberty_suppressions.tcl
 foreach lib [concat [liberty_files $corner $repair_vts] [macro_liberty_files $corner]] {
     read_liberty $lib
 }
-read_verilog $result_dir/views/$design_name.v
+read_verilog $result_dir/6_final.v
 link_design $design_name
 read_spef $result_dir/6_final.spef
 
@@ -24,5 +27,5 @@ rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-    $result_dir/views/${design_name}_$corner.lib
-puts "views_lib: wrote $result_dir/views/${design_name}_$corner.lib"
+    $handoff_dir/${design_name}_$corner.lib
+puts "views_lib: wrote $handoff_dir/${design_name}_$corner.lib"

@@ -1,0 +1,83 @@
+# Timing misses of one mode and corner
+
+source flow/settings.tcl
+source flow/load.tcl
+set_thread_count $thread_count
+
+set stage $::env(STAGE)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+if {$corner ni {SS FF}} {
+    error "eco_report: CORNER=$corner, give SS or FF"
+}
+
+# Load this corner alone, as sign-off does
+read_platform_lefs
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+foreach lib [concat [liberty_files $corner $repair_vts] [macro_liberty_files $corner]] {
+    read_liberty $lib
+}
+read_stage $result_dir/$stage.odb
+set ::clock_tree_built 1
+read_sdc constraints/care_raster_$mode.sdc
+read_spef $result_dir/$stage.spef
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+        error "eco_report: clock [get_name $clock] is not propagated"
+    }
+}
+puts "eco_report: $stage, mode $mode, corner $corner, $design_name with $result_dir/$stage.spef"
+
+# Collect setup misses at SS and hold misses at FF
+set lines {}
+set check [expr {$corner eq "SS" ? "setup" : "hold"}]
+set delay [expr {$corner eq "SS" ? "max" : "min"}]
+foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[get_property $path slack] >= 0} {
+        continue
+    }
+    set clock [get_property $path endpoint_clock]
+    lappend lines [format "%s %s %.1f %s %s" $check [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [expr {$clock eq "" ? "-" : [get_name $clock]}]]
+}
+puts "eco_report: [llength $lines] $check endpoints below zero slack"
+
+# Collect the pins over their slew, capacitance and fanout limits
+set check_file $out.checks
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 1000000 \
+    -no_line_splits > $check_file
+set section ""
+set electrical 0
+set channel [open $check_file]
+set check_lines [split [read $channel] "\n"]
+close $channel
+foreach line $check_lines {
+    switch -regexp -matchvar match -- $line {
+        {^max (slew|capacitance|fanout)$} {
+            set section [lindex $match 1]
+        }
+        {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} {
+            if {$section eq ""} {
+                error "eco_report: violation outside a section in $check_file: $line"
+            }
+            lassign $match -> pin limit value slack
+            lappend lines [format "%s %s %s %s" $section $pin $value $limit]
+            incr electrical
+        }
+        {VIOLATED} {
+            error "eco_report: unparsed line in $check_file: $line"
+        }
+    }
+}
+puts "eco_report: $electrical pins over slew, capacitance or fanout limits"
+
+set channel [open $out w]
+foreach line $lines {
+    puts $channel $line
+}
+close $channel
+puts "eco_report: wrote $out"

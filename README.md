@@ -41,7 +41,7 @@ Figures that rest on the SRAM macros' timing views are estimates, since the kit'
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the platform setup script |
 | `signoff/` | sign-off configuration and the locked limits |
 | `tests/` | own checks (four-state reset simulation, Vt mix, floorplan check self-test, withdrawn macro) and their inputs in `tests/cases/` |
-| `doc/` | specification (`plan.rst`, `interface.rst`), floorplan, design review |
+| `doc/` | specification (`plan.rst`, `interface.rst`), floorplan, integration guide, design review |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
@@ -58,6 +58,7 @@ make check-floorplan        # floorplan and scan targets on the placed database
 make ci                     # everything that CI runs
 make final THREADS=8        # clock tree, routing, fill and GDS (about an hour)
 make signoff                # a clean rebuild to GDS, then signoff and the own checks
+make views                  # hand-off set in build/handoff, after make signoff
 make scan-shift             # scan shift simulation of the final netlist
 ```
 

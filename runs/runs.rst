@@ -59,3 +59,23 @@ standard-cell area without fill and taps.
      - 0 (router), 0 DRC rules
      - 7,643
      - r04_route.rst
+   * - r05
+     - ``a7d4636`` with the flow of ``ef8d7bf``
+     - routed, sign-off of slack, clocks, electrical and gate level
+     - -14.9
+     - -72.5
+     - -9.4
+     - 0
+     - 0 (router)
+     - not reported
+     - r05_route.rst
+   * - r06
+     - ``bb9426b``
+     - global route, stopped after the clock-tree result
+     - +25.6 (global route)
+     - not reported
+     - +5.1 (global route)
+     - 0
+     - not run
+     - not reported
+     - r06_cts.rst

@@ -499,9 +499,70 @@ on three damaged inputs (a bank turned R180, ``load_valid`` moved to the east
 edge, and a settings copy with M8 as the top signal layer), each of which must
 fail on its own check.
 
-Not yet covered
----------------
+Clock tree
+----------
 
-The flow stops after placement. Clock tree, hold repair, routing and the
-final reports are not written yet, so no figure here comes from extracted
-parasitics. The chains' shift has not been simulated.
+``flow/cts.tcl`` builds one tree for each clock with BUFx4, BUFx8 and BUFx12
+(LVT), a BUFx12 root and wires estimated on M5. Every clock gate becomes an
+ICGx2 first, so that it can drive its branch. The SRAMs' clock pins are taken
+off the clock net before the tree is built and hung on buffers of their own
+beside the nearest leaf buffer afterwards, because the tree builder would put
+them on a separate macro tree far ahead of the flops. The flow SDC limits
+clock slew to 60 ps for the tree builder, against the sign-off limit of 60 ps
+at TT.
+
+After the tree the SDC is read again, so that the port budgets count from the
+built tree's mean arrival. Setup is then repaired at SS with a 25 ps margin
+and hold at FF with a 5 ps margin. Hold repair may use the HB delay cells,
+which the dont-use list bars everywhere else: the pass-through's 512 inputs
+each need about 60 ps at FF, because their hold counts the first-stage flop's
+late arrival against the reference pin's early one, and one HB4 gives what
+three BUFx2 gave. ``reports/5_cts_hold_buffers.txt`` counts the hold buffers
+by the class of the load that ends each chain (SRAM input, scan input, scan
+enable, data input, clock gate, port, other logic).
+
+Routing
+-------
+
+``flow/route.tcl`` routes globally on M2 to M7 with a layer adjustment of
+0.25 and stops on any overflow. Two rounds follow, each with slew and
+capacitance repair, setup repair, hold repair and slew repair again on the
+global routes' parasitics, then legalization and incremental global routing.
+The second round is there because legalizing the first round's hold buffers
+moved neighbours. Detailed routing starts only if setup is within 50 ps and
+hold within 5 ps of met, and the stage fails on any violation left.
+
+ECO
+---
+
+``flow/eco.tcl`` is the stage between routing and fill. It times every mode
+and corner in an OpenROAD session of its own (``flow/eco_report.tcl``), as
+sign-off does, with the routed stage's extracted parasitics, and writes the
+setup misses at SS, the hold misses at FF and the pins over their slew,
+capacitance or fanout limits to ``reports/5_eco_before.txt``. It then
+changes only what that report names:
+
+* A clock gate whose enable misses setup gets BUFx4 cells ahead of its
+  clock pin, about 20 ps each at SS, because the gate stands ahead of its
+  own branch of the tree and its clock arrives early.
+* Other setup endpoints get ``repair_timing`` on the cells of their fan-in
+  alone (resizing and Vt swaps).
+* Hold endpoints get chains of BUFx2 at the pin.
+* Slew and capacitance pins get ``repair_design`` on their own nets.
+
+Only the new and changed cells are legalized, the nets whose pins changed
+lose their wires and are routed again, and the stage fails on any routing
+violation. It extracts the result, reports the misses again in
+``reports/5_eco_after.txt`` and lists every change in
+``reports/5_eco_summary.txt``. With nothing to fix it copies the routed
+database unchanged.
+
+Fill and final reports
+----------------------
+
+``flow/final.tcl`` fills every gap with decap and filler cells in each Vt and
+fails if any site is left empty. The GDS is streamed by KLayout from the
+final DEF with the kit's cell layouts, and ``flow/extract.tcl`` extracts the
+parasitics with the platform's rules, which hold one corner. Each routed
+stage reports timing of both modes with the extracted parasitics, the layout
+picture, the Vt mix and the hold buffers by class.

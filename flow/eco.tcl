@@ -68,7 +68,7 @@ proc miss_counts {misses} {
     set counts {}
     foreach mode {func shift} {
         foreach corner {SS FF} {
-            foreach class {setup hold slew capacitance fanout} {
+            foreach class {setup hold slew capacitance fanout clock_slew} {
                 dict set counts "$mode $corner $class" 0
             }
         }
@@ -84,14 +84,15 @@ proc write_misses {file title misses} {
     set channel [open $file w]
     puts $channel $title
     puts $channel "Extracted parasitics, propagated clocks, one session for each mode and corner"
-    puts $channel "setup at SS and hold at FF (slack in ps), slew (ps), capacitance (fF) and fanout at both"
+    puts $channel "setup at SS and hold at FF (slack in ps), slew (ps), capacitance (fF) and fanout at both,"
+    puts $channel "register clock pins over the clock slew limit (ps) at SS"
     puts $channel ""
-    puts $channel [format "%-6s %-6s %6s %6s %6s %12s %7s" mode corner setup hold slew capacitance fanout]
+    puts $channel [format "%-6s %-6s %6s %6s %6s %12s %7s %11s" mode corner setup hold slew capacitance fanout clock_slew]
     set counts [miss_counts $misses]
     foreach mode {func shift} {
         foreach corner {SS FF} {
             set row [format "%-6s %-6s" $mode $corner]
-            foreach {class width} {setup 6 hold 6 slew 6 capacitance 12 fanout 7} {
+            foreach {class width} {setup 6 hold 6 slew 6 capacitance 12 fanout 7 clock_slew 11} {
                 append row [format " %${width}d" [dict get $counts "$mode $corner $class"]]
             }
             puts $channel $row
@@ -102,7 +103,7 @@ proc write_misses {file title misses} {
     foreach miss $misses {
         lassign $miss mode corner class object value
         set detail [lrange $miss 5 end]
-        if {$class in {slew capacitance fanout}} {
+        if {$class in {slew capacitance fanout clock_slew}} {
             set detail "limit [lindex $detail 0]"
         } else {
             set detail "from [lindex $detail 0], clock [lindex $detail 1]"
@@ -133,6 +134,7 @@ if {[llength $before] == 0} {
 set hold_slack {}
 set setup_slack {}
 set electrical_pins {}
+set clock_slew_pins {}
 foreach miss $before {
     lassign $miss mode corner class object value
     switch $class {
@@ -145,6 +147,9 @@ foreach miss $before {
             if {![dict exists $setup_slack $object] || $value < [dict get $setup_slack $object]} {
                 dict set setup_slack $object $value
             }
+        }
+        clock_slew {
+            dict set clock_slew_pins $object $value
         }
         default {
             dict lappend electrical_pins $object "$class $mode $corner"
@@ -329,6 +334,27 @@ if {[dict size $electrical_nets] > 0} {
     set lines [describe_changes "repair_design on [dict size $electrical_nets] nets" [state_changes $step_state [cell_state]]]
     puts [join $lines "\n"]
     lappend changes_text {*}$lines
+}
+
+# Give each register clock pin over the clock slew limit a buffer of its own beside the flop, so
+# that the long leaf wire ends on the buffer's input and the flop sees a sharp edge
+set clock_pin_buffer BUFx4_ASAP7_75t_L
+set clock_pin_count 0
+set clock_pin_lines {}
+dict for {pin slew} $clock_slew_pins {
+    set flop [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    set box [$flop getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $clock_pin_buffer -load_pins [get_pins $pin] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_clock_pin_$clock_pin_count -net_name eco_clock_pin_net_$clock_pin_count
+    incr clock_pin_count
+    lappend clock_pin_lines [format "  %s %.1f ps before" $pin $slew]
+}
+if {$clock_pin_count > 0} {
+    lappend changes_text "insert_buffer at $clock_pin_count register clock pins: $clock_pin_count $clock_pin_buffer cells (eco_clock_pin_*)"
+    lappend changes_text {*}$clock_pin_lines
+    puts "eco: $clock_pin_count buffers at register clock pins over the clock slew limit"
 }
 
 set setup_target_ps 5.0

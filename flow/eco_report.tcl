@@ -75,6 +75,24 @@ foreach line $check_lines {
 }
 puts "eco_report: $electrical pins over slew, capacitance or fanout limits"
 
+# Collect the flops' clock pins over the clock slew limit, which sign-off sets at 60 ps at TT.
+# They are judged here at SS, where slews are larger, so the list errs on the safe side.
+set clock_slew_limit_ps 60.0
+set clock_pins 0
+if {$corner eq "SS"} {
+    foreach pin [all_registers -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $clock_slew_limit_ps} {
+            lappend lines [format "clock_slew %s %.2f %.2f" [get_full_name $pin] $slew $clock_slew_limit_ps]
+            incr clock_pins
+        }
+    }
+}
+puts "eco_report: $clock_pins register clock pins over $clock_slew_limit_ps ps of slew"
+
 set channel [open $out w]
 foreach line $lines {
     puts $channel $line

@@ -278,9 +278,36 @@ gives the macro positions, channels and pin pitches.
 The leaf-queue depth moves the size most. The first synthesis at a depth of
 16 gave 32,810 cells and 35,059 placed cells, and each entry adds about 110
 cells a lane. The largest accepted depth, 24, comes nearest the planned 48,000
-placed cells: 36,883 cells after synthesis, 38,406 after placement and 53,990
-after the clock tree and hold repair of the first routed run, which added
-about 10,700 hold buffers.
+placed cells. The design stays at that depth, neither padded nor cut, and the
+size table below is taken from run r07 (the measured counts replace the
+plan's estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Cells
+     - Of them hold buffers
+   * - synthesis
+     - 36,788
+     -
+   * - placement, with port buffers, without taps
+     - 38,364
+     -
+   * - clock tree, without taps, fill and decap
+     - 41,826
+     - 1,320
+   * - routing, without taps, fill and decap
+     - 41,982
+     - 1,388
+
+The first routed runs carried about 10,700 hold buffers (54,540 cells in run
+r04), because hold repair delayed every scan link between gated branches of
+the tree and every scan-enable pin. Chains kept whole by clock gate, no hold
+check from ``scan_en`` and delay cells for the pass-through's inputs bring the
+count to about 1,400, so the block holds about 42,000 cells, 12% under the
+48,000 that the plan expected.
 
 RTL freeze
 ----------

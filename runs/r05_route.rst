@@ -52,9 +52,12 @@ iterations.
    * - pass_clk setup at SS, sign-off
      - -47.0 ps
      - met (+190.5 ps in the flow's extracted report)
-   * - pass_clk port registers from the mean
-     - 61.2 ps
-     - see below
+   * - port registers from the mean
+     - pass_clk 61.2 ps (50 allowed)
+     - every clock within its limit (the check passes)
+   * - clock slew at TT
+     - 66.4 ps at the ring reset synchronizer (60 allowed)
+     - 82.4 ps at ``u_ring_reset.stage1_reg/CLK``, 1 of 8,566 pins
    * - core_clk setup at SS, sign-off
      - -13.1 ps (flow)
      - -14.9 ps, 10 leaf-queue clock-gate enables in lane 1
@@ -76,6 +79,11 @@ endpoints and the same slew pins as sign-off, with the same worst figures.
 On this database the stage resized 10 cells on the clock-gate enable paths
 (setup then +7.6 ps in its repair session), added 6 hold buffers and
 repaired the two slew nets, then routed 48 nets again.
+
+The clock slew miss is one flop: the ring reset synchronizer's first stage
+sits at the ``ring_rst_n`` pin in the north-west corner, while the leaf
+buffer that clocks it also drives the ring node's flops about 90 um away. The
+ECO stage now buffers every flop clock pin over 60 ps at SS beside its flop.
 
 Not run for r05: the IR, DRC, LVS and logic checks, since the grid of this
 run was already replaced, and the own checks.

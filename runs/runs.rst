@@ -79,3 +79,13 @@ standard-cell area without fill and taps.
      - not run
      - not reported
      - r06_cts.rst
+   * - r07
+     - ``953d4e0``, sign-off again at ``54a18d3``
+     - clean make signoff, ECO, views
+     - +1.3 (sign-off, every clock)
+     - 0.0
+     - +0.7
+     - 0
+     - 0 (router), DRC clean
+     - 6,652
+     - r07_signoff.rst

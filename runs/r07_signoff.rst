@@ -1,0 +1,108 @@
+Run r07: clean make signoff, SIGNOFF PASS
+=========================================
+
+A clean clone of commit ``953d4e0`` with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which built every stage
+from synthesis to GDS, ran ``signoff`` and the own checks. Its sign-off
+passed every check, and failed only on the rows of ``signoff/pending`` under
+which nothing failed any more. Commit ``54a18d3`` removed those rows and
+committed the recorded figures, and ``make signoff`` ran again in the same
+folder: every stage was up to date, and sign-off read
+``SIGNOFF PASS care_raster: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with the record check comparing the committed
+figures.
+``make views`` then built the hand-off set from the same database.
+
+.. image:: r07_final.png
+   :width: 600
+
+Changes against run r05: hold repair may use the HB delay cells, and the ECO
+stage runs between routing and fill. Global routing had no overflow, global
+route read setup +25.1 ps and hold +3.6 ps, and detailed routing ended with 0
+violations after four iterations. The ECO stage's one-corner reports named 11
+misses of the routed database and fixed them:
+
+.. code-block:: text
+
+   mode   corner class         before   after
+   func   SS     setup              6       0
+   func   SS     clock_slew         1       0
+   func   FF     hold               2       0
+   shift  SS     clock_slew         1       0
+   shift  FF     hold               1       0
+
+   insert_buffer at 1 register clock pins: 1 BUFx4_ASAP7_75t_L cells (eco_clock_pin_*)
+     u_ring_reset.stage1_reg/CLK 93.9 ps before
+   insert_buffer ahead of 6 clock gates: 6 BUFx4_ASAP7_75t_L cells (eco_gate_delay_*)
+   insert_buffer on 3 hold endpoints: 7 BUFx2_ASAP7_75t_R cells (eco_hold_*)
+   cells against 5_route: 14 added, 0 resized, 0 removed, 0 moved, 9 reconnected
+   routing: 21 nets routed again, 0 violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r04
+     - r05
+     - r07
+   * - hold buffers after the clock tree
+     - 10,663
+     - 3,234
+     - 1,320
+   * - hold buffers in the final database (named by the flow's repair)
+     - not reported
+     - 3,369
+     - 1,388, and 7 from the ECO
+   * - standard cells in the final database, without taps, fill and decap
+     - not reported
+     - 43,968
+     - 41,996
+   * - setup at sign-off, worst of every mode and corner
+     - -47.0 ps
+     - -14.9 ps
+     - +1.3 ps
+   * - hold at sign-off, worst of every mode and corner
+     - -20.3 ps
+     - -9.4 ps
+     - +0.7 ps
+   * - slew, capacitance, fanout
+     - 21 pins over
+     - 3 to 32 pins over
+     - none over
+   * - port skew (worst port register from its clock's mean)
+     - 61.2 ps (50 allowed)
+     - within every limit
+     - 39.4 ps
+   * - clock slew at TT, worst flop clock pin
+     - 66.4 ps (60 allowed)
+     - 82.4 ps
+     - 52.8 ps
+   * - static IR drop, VDD and VSS
+     - 3.29%, 4.08%
+     - not run (old grid)
+     - 2.11%, 1.76%
+   * - gate-level runs from random starts
+     - 3 fail
+     - all pass
+     - all pass
+   * - SLVT share
+     - 0.8%
+     - 1.4%
+     - 1.4%
+
+The own checks passed in both runs: the scan shift simulation of all eight
+chains on the final database (0 mismatches, memories unchanged), the
+four-state simulation of the final netlist (controls known after every reset
+alone and after all together), the Vt mix (1.4% SLVT) and the floorplan and
+scan checks.
+
+The pass-through's hop between its bands was not held to M7, the layer that
+the plan names for it: sign-off counts only 5,053 um of signal wire on M7,
+against about 54,000 um for the 512 hops, which the router put on M4 to M6
+over and between the macros. Routing had no overflow and timing of the hop
+has over 100 ps of slack, but the layer plan is not kept there.
+
+The setup and hold margins at sign-off are small (1.3 ps and 0.7 ps). The
+figures through the SRAM macros rest on their typical-only timing views and
+are estimates. The power that sign-off takes, 128.07 mW, includes its macro
+power on top of each macro's own Liberty power.

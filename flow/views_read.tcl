@@ -51,7 +51,32 @@ switch $kind {
         link_netlist $::env(NETLIST)
         start_view
         read_spef $view
-        report_parasitic_annotation -report_unannotated
+
+        # Leave out the outputs that drive nothing, such as the tree's dummy loads, since no wire is there to annotate
+        with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+        set section ""
+        set counts {unannotated 0 {partially unannotated} 0}
+        set open_outputs 0
+        foreach line [split $annotation "\n"] {
+            if {[regexp {^Found \d+ (partially unannotated|unannotated) drivers} $line -> section]} {
+                continue
+            }
+            set name [string trim $line]
+            if {$section eq "" || $name eq ""} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+            if {[llength $net] == 0 || $net eq "NULL"} {
+                incr open_outputs
+            } elseif {[llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+                incr open_outputs
+            } else {
+                dict incr counts $section
+            }
+        }
+        puts "Found [dict get $counts unannotated] unannotated drivers."
+        puts "Found [dict get $counts {partially unannotated}] partially unannotated drivers."
+        fact open_outputs $open_outputs
     }
     sdc {
         # Take the macros' LEF too in OpenROAD, where the port budgets leave the macros out of the clock's mean

@@ -19,14 +19,15 @@ def fail(message):
     sys.exit(1)
 
 
-def copy_folder(source, target):
+def copy_folder(source, target, required):
     files = sorted(os.path.relpath(os.path.join(folder, name), source)
                    for folder, _, names in os.walk(source) for name in names)
     if not files:
         fail(f"{source} holds no report")
-    empty = [name for name in files if os.path.getsize(os.path.join(source, name)) == 0]
+    # A list of violators is empty when nothing violates, but the required reports never are
+    empty = [name for name in required if name not in files or os.path.getsize(os.path.join(source, name)) == 0]
     if empty:
-        fail(f"empty reports in {source}: {', '.join(empty)}")
+        fail(f"missing or empty reports in {source}: {', '.join(empty)}")
     shutil.copytree(source, target)
     return files
 
@@ -61,14 +62,14 @@ def main():
             source = os.path.join(signoff_dir, "timing", mode, corner)
             if not os.path.isdir(source):
                 fail(f"no timing reports for mode {mode} at {corner} in {source}")
-            files = copy_folder(source, os.path.join(target_dir, "timing", mode, corner))
+            files = copy_folder(source, os.path.join(target_dir, "timing", mode, corner), ["setup.rpt", "hold.rpt"])
             say(f"timing {mode} {corner}: {len(files)} files")
 
     # Copy the IR-drop report with its voltages on both rails
     source = os.path.join(signoff_dir, "ir")
     if not os.path.isdir(source):
         fail(f"no IR-drop report in {source}")
-    files = copy_folder(source, os.path.join(target_dir, "ir"))
+    files = copy_folder(source, os.path.join(target_dir, "ir"), [f"{supply}.voltage.csv" for supply in SUPPLIES])
     for supply in SUPPLIES:
         if f"{supply}.voltage.csv" not in files:
             fail(f"{source} holds no {supply}.voltage.csv")

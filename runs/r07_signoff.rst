@@ -106,3 +106,24 @@ The setup and hold margins at sign-off are small (1.3 ps and 0.7 ps). The
 figures through the SRAM macros rest on their typical-only timing views and
 are estimates. The power that sign-off takes, 128.07 mW, includes its macro
 power on top of each macro's own Liberty power.
+
+Hand-off set
+------------
+
+``make views THREADS=8`` then built the hand-off set in ``build/handoff``
+from the same database and the sign-off run, and read every view back. Its
+first two attempts stopped on the views stage's own checks, which were
+wrong for this database, and were fixed in ``d9b5707`` (the SPEF check had
+counted the clock tree's 644 dummy-load outputs as unannotated drivers) and
+``0678e3b`` (the copy step refused the empty fanout and skew violator lists).
+The third, at ``0678e3b``, passed: the withdrawn-RAM test found no
+``fakeram7_2048x39`` in any netlist or view, and
+``r07_handoff_manifest.txt`` is the set's manifest. The pin tables of the
+integration guide are the set's ``care_raster_pins.rst``.
+
+.. code-block:: text
+
+   views_check: median delay over 1151 pins with arcs: care_raster_SS.lib 391.9 ps,
+                care_raster_TT.lib 287.8 ps, care_raster_FF.lib 227.6 ps
+   withdrawn_macro: build/handoff/care_raster.gds holds 176 cells, none named fakeram7_2048x39
+   withdrawn_macro: passed

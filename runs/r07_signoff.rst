@@ -1,9 +1,12 @@
 Run r07: clean make signoff, SIGNOFF PASS
 =========================================
 
-A clean clone of commit ``953d4e0`` with an empty build folder,
+A clean clone of commit ``b9d7dbc`` with an empty build folder,
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which built every stage
-from synthesis to GDS, ran ``signoff`` and the own checks. Its sign-off
+from synthesis to GDS, ran ``signoff`` and the own checks. While it routed,
+``c3265ca`` and ``953d4e0`` were pulled into the clone. They change only the
+ECO stage's scripts and documents, which no earlier stage reads, so every
+stage ran the scripts of ``953d4e0``. Its sign-off
 passed every check, and failed only on the rows of ``signoff/pending`` under
 which nothing failed any more. Commit ``54a18d3`` removed those rows and
 committed the recorded figures, and ``make signoff`` ran again in the same

@@ -80,7 +80,7 @@ standard-cell area without fill and taps.
      - not reported
      - r06_cts.rst
    * - r07
-     - ``953d4e0``, sign-off again at ``54a18d3``
+     - ``b9d7dbc`` to ``953d4e0``, sign-off again at ``54a18d3``
      - clean make signoff, ECO, views
      - +1.3 (sign-off, every clock)
      - 0.0

@@ -130,3 +130,12 @@ integration guide are the set's ``care_raster_pins.rst``.
                 care_raster_TT.lib 287.8 ps, care_raster_FF.lib 227.6 ps
    withdrawn_macro: build/handoff/care_raster.gds holds 176 cells, none named fakeram7_2048x39
    withdrawn_macro: passed
+
+Release
+-------
+
+``signoff run signoff/care_raster.toml --release --out build/signoff/release``
+on the same build, with nothing pending, read ``SIGNOFF PASS care_raster: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and its
+report marks the run as a release. The block is released as 1.0 from this
+database and commit ``0678e3b``'s hand-off set.

@@ -4,7 +4,7 @@
 
 ![Routed layout](runs/r07_final.png)
 
-The block is signed off. Run r07 built it with `make signoff` from a clean checkout, every stage with the scripts of commit `953d4e0` (run record r07); its sign-off failed only on open-item rows that no longer failed, and after commit `54a18d3` removed them, `make signoff` on the same build ended in SIGNOFF PASS (29 checks passed, 5 not applicable) with every own check passing. RTL freeze is declared in the plan from commit `d338f57`, with a die of 185.328 x 116.640 um.
+The block is signed off. Run r07 built it with `make signoff` from a clean checkout, every stage with the scripts of commit `953d4e0` (run record r07); its sign-off failed only on open-item rows that no longer failed, and after commit `54a18d3` removed them, `make signoff` on the same build ended in SIGNOFF PASS (29 checks passed, 5 not applicable) with every own check passing. `signoff run --release` on the same build also passed, and the block is released as 1.0 with the hand-off set that `make views` built from it (run record r07). RTL freeze is declared in the plan from commit `d338f57`, with a die of 185.328 x 116.640 um.
 
 ## Targets and results
 

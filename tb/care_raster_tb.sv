@@ -1582,6 +1582,109 @@ module care_raster_tb;
     set_ready(100);
     wait_idle(14 * 4 * 64 * 2);
     check_counters("counters after the stall");
+    hold_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Held-cycle counters and the fetch loop behind stalled mask ports
+
+  real core_period_run = 0.0;
+
+  // Measure the core period as simulated, since half periods are rounded to the time precision
+  task automatic measure_core_period();
+    realtime start;
+    @(posedge core_clk);
+    start = $realtime;
+    repeat (100) @(posedge core_clk);
+    core_period_run = ($realtime - start) / 100.0;
+  endtask
+
+  // Read HOLD_L and the core cycle of the frame's last byte
+  task automatic hold_read(input int lane, output logic [31:0] value, output real cycle);
+    ring_read(ADDR_HOLD + lane, value);
+    cycle = real'(ring_tx_end) * ring_period / core_period_run;
+  endtask
+
+  // Check that HOLD_L grows by the lane's held contexts in every cycle of a window
+  // The core takes a read a fixed number of its cycles after the frame's last byte, give or
+  // take the phase of the two clocks, so the growth is exact to within one cycle of holds.
+  task automatic hold_window(int held [4], int cycles, string what);
+    logic [31:0] first [4];
+    logic [31:0] last [4];
+    real first_cycle [4];
+    real last_cycle [4];
+    real expected;
+    logic [31:0] grown;
+
+    for (int lane = 0; lane < 4; lane++)
+      hold_read(lane, first[lane], first_cycle[lane]);
+    core_wait(cycles);
+    for (int lane = 0; lane < 4; lane++)
+      hold_read(lane, last[lane], last_cycle[lane]);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      grown = last[lane] - first[lane];
+      expected = real'(held[lane]) * (last_cycle[lane] - first_cycle[lane]);
+      note($sformatf("lane %0d: HOLD from %0d to %0d, grown by %0d, %.1f expected", lane,
+                     first[lane], last[lane], grown, expected));
+      if (real'(grown) < expected - real'(held[lane]) || real'(grown) > expected + real'(held[lane]))
+        fail($sformatf("%s: lane %0d HOLD grew by %0d in %.1f cycles, expected %.1f", what, lane,
+                       grown, last_cycle[lane] - first_cycle[lane], expected));
+    end
+  endtask
+
+  task automatic hold_counters();
+    int leafy;
+    int full;
+
+    measure_core_period();
+    leafy = trees.leafy_tile(4'd6);
+    full = trees.full_tile(4'd2);
+    load_all();
+    wait_loads();
+    ring_write(ADDR_LOOP_WORST, 32'hffffffff);
+    ring_expect(ADDR_LOOP_WORST, 32'd0, "LOOP_WORST after a write");
+
+    // Hold one context a lane for leaf-queue room
+    // The first tile waits in the reader and the second in the other buffer, so the third
+    // fills the leaf queue and then holds its node in every cycle.
+    note("three 64-leaf tiles a lane behind stalled mask ports");
+    set_ready(0);
+    for (int k = 0; k < 3; k++)
+      for (int lane = 0; lane < 4; lane++)
+        command(lane, leafy);
+    core_wait(1500);
+    hold_window('{1, 1, 1, 1}, 400, "one held context");
+
+    // Add a context that holds for tile order, until HOLD carries into bit 16
+    note("fourth tile a lane, HOLD past a multiple of 65536");
+    for (int lane = 0; lane < 4; lane++)
+      command(lane, leafy);
+    core_wait(300);
+    hold_window('{2, 2, 2, 2}, 65536 / 2 + 200, "two held contexts");
+
+    // Drain, with held cycles left out of the fetch loop
+    note("mask ports released after the long hold");
+    set_ready(100);
+    wait_idle(8000);
+    check_counters("counters after the long hold");
+    ring_expect(ADDR_LOOP_WORST, 32'd4, "LOOP_WORST after the long hold");
+
+    // Reset the core and measure the first walks, whose root fetches do not count
+    note("fetch loop after a core reset");
+    pulse_core_reset(4);
+    wait_command_ready();
+    check_counters("counters after a core reset", 1'b1);
+    ring_expect(ADDR_LOOP_WORST, 32'd0, "LOOP_WORST after a core reset");
+    for (int lane = 0; lane < 4; lane++)
+      command(lane, full);
+    wait_idle(2000);
+    ring_expect(ADDR_LOOP_WORST, 32'd0, "LOOP_WORST after one-fetch tiles");
+    for (int lane = 0; lane < 4; lane++)
+      command(lane, leafy);
+    wait_idle(4000);
+    ring_expect(ADDR_LOOP_WORST, 32'd4, "LOOP_WORST after the first walks");
+    check_counters("counters after the first walks");
   endtask
 
   // ---------------------------------------------------------------------------

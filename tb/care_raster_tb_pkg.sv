@@ -63,6 +63,22 @@ package care_raster_tb_pkg;
       return root;
     endfunction
 
+    // Root, four MIXED children and sixteen all-FULL grandchildren: 21 fetches, 64 leaves
+    function int leafy_tile(logic [3:0] region);
+      int root;
+      int children;
+      int grandchildren;
+      root = allocate(1);
+      children = allocate(4);
+      grandchildren = allocate(16);
+      put(root, make_node(8'b10_10_10_10, region, children[10:0]));
+      for (int k = 0; k < 4; k++)
+        put(children + k, make_node(8'b10_10_10_10, region, 11'(grandchildren + 4 * k)));
+      for (int k = 0; k < 16; k++)
+        put(grandchildren + k, make_node(8'b01_01_01_01, 4'(region + k), 11'd0));
+      return root;
+    endfunction
+
     // Well-formed tree of exactly node_count nodes, within the write and leaf budgets
     function int random_tree(int node_count, int max_writes, int max_leaves, int full_percent);
       int level [$];

@@ -6,8 +6,11 @@ plan alone, by working concrete cases through it. Each row below is a fault
 that a case showed, with the fix that the plan now carries and the test or run
 that covers it. Rows R1 to R8 come from the first review of the plan, and rows
 C1 to C3 from a second review of the same plan. Row C4 comes from the
-gate-level runs of ``signoff`` from random start states. The test names are the
-testbench's runs (``+test=NAME``) and the flow's stages.
+gate-level runs of ``signoff`` from random start states. Rows E1 to E3 come
+from a review of the release 1.1 change (``IDLE`` at 0x12 and the new ``ID``)
+before its RTL was written, and their fixes are still to be taken into the
+plan, the interface and the ECO. The test names are the testbench's runs
+(``+test=NAME``) and the flow's stages.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +134,54 @@ testbench's runs (``+test=NAME``) and the flow's stages.
      - every run from ten random seeds and from all ones in the random-start
        simulation (``make random-start``, with its self-test that drops the
        order), and the gate-level runs of ``signoff``
+   * - E1
+     - ``+test=ring`` checks ``ID`` against the model's ``ID_VALUE``
+       (0x43520001) and writes and reads 0x12 as an unlisted address that
+       must read zero. On the 1.1 RTL ``ID`` reads 0x43520002 and 0x12 reads
+       0x3F in an idle core, so the run fails, and with it the bench check of
+       ``signoff`` on the RTL and on the ECO netlist. The plan's release 1.1
+       change touches only the RTL.
+     - moderate
+     - The ECO's patch also sets ``ID_VALUE`` in the model to 0x43520002,
+       replaces 0x12 in the run's list of unlisted addresses with 0x13, and
+       adds ``+test=idle`` to the bench runs of the ECO's sign-off
+       configuration.
+     - ``+test=ring`` and ``+test=idle`` in the ECO's sign-off, on the 1.1
+       RTL and on the ECO netlist
+   * - E2
+     - The plan expects no hold repair on the new paths into ``read_hold``
+       because they start about 60 ps after its clock. That figure sets the
+       late launch (376 to 381 ps) against the early capture (317 ps), which
+       is the setup case. Hold sets the early launch against the late
+       capture. In run r07 at FF the source flops are clocked at 187 to 195
+       ps and ``read_hold`` at 210 to 211 ps, so a new path launches up to 24
+       ps before its capture and must take at least about 39 ps with the 10
+       ps of uncertainty and 4 ps of hold time. The setup figure also misses
+       lane 1, whose output stage is clocked at 386 ps at SS, which leaves
+       about 819 ps rather than 829 ps.
+     - minor
+     - The plan derives the hold requirement from the FF latencies. The
+       shortest new path, from lane 0's origin count about 37 um from
+       ``read_hold[0]``, has a clock-to-output and three gates, so no repair
+       is expected. The setup budget is taken from the latest source, lane
+       1's output stage.
+     - the ECO run's timing report, hold at FF and setup at SS on
+       ``read_hold[5:0]``
+   * - E3
+     - After a core reset, ``cmd_ready`` stays low with the command port
+       empty until the first class-map copy arrives, 20 to 35 core cycles
+       later (row C1). A host that kept a command offered on ``cmd_*``
+       through the reset reads ``IDLE`` as 0x3F in that window, because an
+       offered command is in no place that ``IDLE`` shows. It then writes the
+       map as the Class map rule allows, but the command enters when
+       ``cmd_ready`` rises, and its tile is written with the previous map or
+       partly with each.
+     - moderate
+     - *Care-area rasterizer interface*, Class map, has the host hold
+       ``cmd_valid`` low from before its first read of ``IDLE`` until the
+       map write has returned. The Idle register section states that a
+       command offered but not transferred does not show in ``IDLE``, and
+       Tile commands states that ``cmd_valid`` may fall without a transfer.
+     - ``+test=idle`` (a command offered through a core reset, ``IDLE`` read
+       in the first cycle after the reset returns 0x3F while ``cmd_ready`` is
+       low, and the tile is written with the map in force when it enters)

@@ -252,6 +252,9 @@ After a core reset, ``cmd_ready`` stays low until the first copy of the class
 map from the ring domain has reached the core (see Resets), so the first tile
 after a core reset is already written with the configured map.
 
+The host may lower ``cmd_valid`` without a transfer, for example to hold back
+commands while it changes the class map (see Class map).
+
 The walk
 ~~~~~~~~
 
@@ -289,7 +292,15 @@ after a ring reset. It is written on the ring (``CLASS_MAP_LO`` and
 register, after a ring reset and after a core reset. A leaf takes the core's
 copy as it stands when the span writer writes its rows. The host should
 change the map only while no tile is in flight: rows written during a copy
-can carry either map, and which one is free.
+can carry either map, and which one is free. From release 1.1 on, the host
+drives ``cmd_valid`` low, reads ``IDLE`` until its lane bits (3:0) and bit 5
+read 1, writes the map, and raises ``cmd_valid`` again only after the write
+has come back done. Bit 5 counts as well, because a command still in the
+command port has not yet reached its lane. A command that is offered but not
+yet transferred shows in no bit, so ``cmd_valid`` must be low from before the
+first read (see Idle register).
+In release 1.0 the host waits until row 31 of every tile that it has sent
+has been transferred.
 
 Mask output
 ~~~~~~~~~~~
@@ -491,61 +502,88 @@ Registers
 ~~~~~~~~~
 
 All registers are 32 bits. An address that is not listed reads as zero and
-ignores writes, and the frame still comes back done.
+ignores writes, and the frame still comes back done. The column Release gives
+the releases in which a row applies. Release 1.1 differs from 1.0 only in the
+value of ``ID`` and in ``IDLE``, which 1.0 does not have: in 1.0 address 0x12
+is not listed, so it reads as zero and ignores writes. Read ``ID`` to tell
+the releases apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 10 12 48
+   :widths: 10 17 10 12 10 41
 
    * - Address
      - Name
      - Access
      - Reset
+     - Release
      - Content
    * - 0x00
      - ``ID``
      - RO
      - 0x43520001
+     - 1.0
+     - block identification
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x43520002
+     - from 1.1
      - block identification
    * - 0x01
      - ``CLASS_MAP_LO``
      - RW
      - 0x76543210
+     - from 1.0
      - codes of classes 0 to 7, class c in bits 4c+3:4c
    * - 0x02
      - ``CLASS_MAP_HI``
      - RW
      - 0xFEDCBA98
+     - from 1.0
      - codes of classes 8 to 15, class c in bits 4(c-8)+3:4(c-8)
    * - 0x03
      - ``RING_STATUS``
      - W1C
      - 0
+     - from 1.0
      - bit 0 ``OVERRUN``, bit 1 ``ABORTED``
    * - 0x10
      - ``STATUS``
      - W1C
      - 0
+     - from 1.0
      - sticky flags of malformed input, bits 5:0 (see Malformed input)
    * - 0x11
      - ``LOOP_WORST``
      - RO, write clears
      - 0
+     - from 1.0
      - bits 7:0, worst fetch loop in cycles (see below)
+   * - 0x12
+     - ``IDLE``
+     - RO
+     - 0x3F
+     - from 1.1
+     - bit L: lane L has no tile in flight (L = 0 to 3), bit 4: load port
+       empty, bit 5: command port empty (see Idle register)
    * - 0x20 + L
      - ``TILES_L``
      - RO
      - 0
+     - from 1.0
      - tiles returned by lane L (row 31 transferred)
    * - 0x24 + L
      - ``FETCHES_L``
      - RO
      - 0
+     - from 1.0
      - node fetches issued for lane L
    * - 0x28 + L
      - ``HOLD_L``
      - RO
      - 0
+     - from 1.0
      - context cycles of lane L held for leaf-queue room or tile order
 
 ``CLASS_MAP_LO``, ``CLASS_MAP_HI``, ``RING_STATUS`` and ``ID`` are in the ring
@@ -557,6 +595,133 @@ cleared, of the cycles from the fetch's issue (the cycle of its grant) to the
 same context's next request (the first cycle in which that request can be
 granted), less the cycles in which the context held its node. The time from a
 command to the root's request is not measured. It saturates at 255.
+
+Idle register
+~~~~~~~~~~~~~
+
+``IDLE`` (from release 1.1) tells the host whether the core still holds a
+load, a command or a tile. It is a core-domain register with no state of its
+own: the core forms it from the state of its ports and lanes. A write is
+ignored and comes back done.
+
+The core answers a register access in one core cycle, the answer cycle, and
+a read returns the value that ``IDLE`` has in that cycle, as it does for the
+counters. Below, cycle 1 after an edge is the ``core_clk`` cycle that starts
+at that rising edge, cycle 2 the next one, and so on. A bit reads v in a
+cycle if a read answered in that cycle returns v.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 31 30 30
+
+   * - Bit
+     - Reads 1 while
+     - Reads 0 from
+     - Reads 1 again from
+   * - L (0 to 3)
+     - lane L has no tile in flight: no context busy, its leaf queue and span
+       writer empty, no row of any tile waiting in or offered from its tile
+       buffers or its mask port
+     - cycle 1 after the edge at which lane L takes a command from the
+       command port, at the earliest cycle 2 after the command's transfer on
+       ``cmd_*``
+     - cycle 1 after the edge at which row 31 of the lane's last tile in
+       flight is transferred on ``maskL_*``
+   * - 4
+     - the load port holds no load
+     - cycle 1 after a transfer on ``load_*``
+     - cycle 2 after the last transfer on ``load_*``
+   * - 5
+     - the command port holds no command
+     - cycle 1 after a transfer on ``cmd_*`` into an empty command port
+     - cycle 1 after the edge at which the command port hands its last
+       command to its lane
+   * - 31:6
+     - never, they read 0
+     -
+     -
+
+A tile is in flight in lane L in a cycle if the lane took the tile's command
+at the edge that starts the cycle or earlier, and row 31 of the tile was not
+transferred on ``maskL_*`` at that edge or earlier. Bit L reads 0 in exactly
+those cycles in which a tile is in flight in lane L. The lane takes a command
+at the edge that ends a cycle in which the command is at the head of the
+command port and the lane holds fewer than four tiles (see Tile commands). A
+command transferred at edge E into an empty command port, or into one whose
+only command leaves at E, is therefore at the head in cycle 1 after E and, if
+its lane has a free context, in the lane from cycle 2: bit 5 reads 0 in cycle
+1 and bit L reads 0 from cycle 2, in which bit 5 reads 1 again unless another
+command has followed. A command passes from the port to its lane at one edge,
+so when bit 5 rises, its last command's tile is already in flight in its lane
+in that cycle, and no cycle shows a command in neither place. Bit L stays 0
+from one tile to the next if the lane takes the next command no later than
+the edge at which row 31 of the previous tile is transferred.
+
+A command offered on ``cmd_*`` and not yet transferred is not in the core
+and shows in no bit of ``IDLE``. After a core reset, for example, ``cmd_ready``
+stays low until the first copy of the class map has arrived, and ``IDLE``
+reads 0x3F meanwhile even if ``cmd_valid`` is high.
+
+A command waiting in the command port is in no lane yet, and only bit 5
+shows it. A command waits at the head while its lane holds four tiles, so
+that lane's bit is already 0, but a command behind it, for another lane,
+leaves the bit of its own lane at 1 until it has reached that lane, if the
+lane has nothing else in flight.
+
+The load port holds a load only in cycle 1 after its transfer, because a
+waiting load wins the next node-store slot. Bit 4 reads 0 in cycle 1 after
+each transfer on ``load_*`` and 1 in every other cycle, so loads on
+consecutive edges keep it at 0. A load has been granted by the time bit 4
+reads 1 again: its node is written at the end of cycle 2 after its transfer,
+and every fetch granted from cycle 2 on reads the new word.
+
+``IDLE`` therefore reads 0x3F exactly when no load is in the load port, no
+command is in the command port and no tile is in flight in any lane. Once the
+host has stopped sending, a read of 0x3F means that every load has been
+granted and every row of every tile sent has been transferred.
+
+While ``maskL_ready`` is low and a row of lane L is not taken, bit L reads 0
+in every cycle, in the cycles of an offer and between offers alike, until
+cycle 1 after the edge at which row 31 of the lane's last tile in flight is
+transferred. This holds for row 31 as well, although the tile's context is
+already free from the first offer of row 31 (see Tile commands). Once the
+stalled lane holds four tiles, a command for it waits at the head of the
+command port, so bit 5 reads 0 and the commands behind it wait as well. The
+other lanes' bits and bit 4 follow their own traffic. For example, with lane
+2 stalled, a command for lane 2 waiting and nothing else in flight, ``IDLE``
+reads 0x1B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - ``IDLE``
+   * - ``core_rst_n``
+     - While the core's synchronized reset is high the core answers no
+       register access, so no read returns ``IDLE`` from those cycles (see
+       Where requests meet). The reset empties the ports and every lane, so
+       ``IDLE`` reads 0x3F from cycle 1 after the synchronized reset falls
+       until the first transfer after it: bit 4 falls in cycle 1 after the
+       first load, and bit 5 in cycle 1 after the first command, which
+       ``cmd_ready`` admits only after the class map has arrived. A read that
+       has waited through the reset is answered in cycle 1 after the
+       synchronized reset falls at the earliest. Answered in that cycle it
+       returns 0x3F, and answered later it shows the transfers since the
+       reset. Tiles, commands and loads lost at the reset do not show after
+       it.
+   * - ``ring_rst_n``
+     - No change. Tiles in flight keep running and the bits keep following
+       them, though no frame reaches the core while the ring node is in
+       reset. A read whose frame is lost at the ring reset is sent again and
+       returns the value of its new answer cycle.
+   * - ``pass_rst_n``
+     - No change.
+
+At power-up ``IDLE`` has no meaning until the core reset has acted, as for
+every core register. In release 1.0 address 0x12 reads zero, which would
+show every lane and port as busy for ever, so a host that waits for 0x3F
+reads ``ID`` first.
 
 Clocks
 ------

@@ -1,8 +1,18 @@
 # Care-area rasterizer build
 
 DESIGN := care_raster
-THREADS ?= 4
-RESULT_DIR := build/$(DESIGN)
+
+# Every stage runs at one thread count, because placement and routing repeat exactly only at a
+# fixed count, and the stage stamps hold the command line
+FLOW_THREADS := 8
+ifneq ($(origin THREADS),undefined)
+ifneq ($(THREADS),$(FLOW_THREADS))
+$(error THREADS=$(THREADS): the flow runs at $(FLOW_THREADS) threads only)
+endif
+endif
+override THREADS := $(FLOW_THREADS)
+BASE_DIR := build/$(DESIGN)
+RESULT_DIR := $(BASE_DIR)
 PLATFORM_DIR := build/platform/asap7
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -11,9 +21,10 @@ TMPDIR := /tmp
 export THREADS RESULT_DIR PLATFORM_DIR RTL_FILES TMPDIR
 
 STAGE := flow/run_stage.sh
+PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SETTINGS := flow/settings.tcl flow/load.tcl
-PLATFORM_STAMP := $(RESULT_DIR)/stamps/platform.sha256
+PLATFORM_STAMP := $(BASE_DIR)/stamps/platform.sha256
 CONSTRAINTS := constraints/care_raster.sdc constraints/care_raster_func.sdc \
 	constraints/care_raster_shift.sdc constraints/care_raster_flow.sdc /opt/signoff/sdc.tcl
 
@@ -113,6 +124,7 @@ vt-mix-selftest: place
 
 ci:
 	$(MAKE) ci-bench
+	$(MAKE) eco-bench
 	$(MAKE) random-start
 	$(MAKE) random-start-selftest
 	$(MAKE) place
@@ -127,7 +139,8 @@ ci:
 	@echo "ci: all checks passed"
 
 # Clock tree, routing, fill and hand-off views
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff/1.0
+RELEASE ?= 1.0
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 export HANDOFF_DIR
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -169,9 +182,19 @@ route: cts
 	$(call stage_reports,5_route,$(RESULT_DIR)/5_route.spef)
 
 final: route
+	@$(MAKE) --no-print-directory final-stages
+
+# Timing ECO, fill, GDS, parasitics and reports of the result folder
+.PHONY: final-stages
+final-stages:
 	@$(STAGE) 5_eco $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_route.odb $(RESULT_DIR)/5_route.spef flow/eco.tcl \
 		flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/eco.tcl
 	@cat $(RESULT_DIR)/reports/5_eco_summary.txt
+	@$(MAKE) --no-print-directory fill-stages
+
+# Fill, GDS, parasitics and reports of the result folder's 5_eco.odb
+.PHONY: fill-stages
+fill-stages:
 	@$(STAGE) 6_final $(RESULT_DIR)/6_final.def $(RESULT_DIR)/5_eco.odb flow/final.tcl flow/layout_boxes.tcl $(SETTINGS) -- \
 		$(OPENROAD) flow/final.tcl
 	@$(STAGE) 6_final_gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/stream_gds.py $(PLATFORM_STAMP) -- \
@@ -179,6 +202,8 @@ final: route
 		-rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(abspath $(GDS_LEFS))" -rd gds_files="$(CELL_GDS)" \
 		-rd black_box_cells="fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64" \
 		-rd required_via_layers="$(CUT_LAYERS)" -rd out_file=$(RESULT_DIR)/6_final.gds
+	@$(STAGE) 6_final_routed_image $(RESULT_DIR)/reports/6_final_routed.png $(RESULT_DIR)/6_final.gds flow/routed_image.py -- \
+		$(PYTHON_EXE) flow/routed_image.py $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/reports/6_final_routed.png
 	@$(STAGE) 6_final_spef $(RESULT_DIR)/6_final.spef $(RESULT_DIR)/6_final.def flow/extract.tcl $(SETTINGS) -- \
 		env STAGE=6_final $(OPENROAD) flow/extract.tcl
 	$(call stage_reports,6_final,$(RESULT_DIR)/6_final.spef)
@@ -188,6 +213,10 @@ VIEW_READ := flow/views_read.tcl flow/views_check.py
 
 # Final netlist with and without supply pins, each linked again by the timer
 netlist: final
+	@$(MAKE) --no-print-directory netlist-stages
+
+.PHONY: netlist-stages
+netlist-stages:
 	@$(STAGE) 6_final_netlist $(RESULT_DIR)/6_final_pg.v $(RESULT_DIR)/6_final.odb flow/views_netlist.tcl \
 		flow/views_read.tcl flow/views_check.py $(SETTINGS) -- sh -c '$(OPENROAD) flow/views_netlist.tcl && \
 		$(VIEW_CHECK) netlist $(RESULT_DIR)/6_final.v && $(VIEW_CHECK) netlist $(RESULT_DIR)/6_final_pg.v'
@@ -195,7 +224,17 @@ netlist: final
 # Hand-off set from the final database and the sign-off run, each view read back by the tool that uses it
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN).v
 
-views: netlist
+# The views come from the signed-off database as it stands: a stage that would run again stops them
+views:
+	@echo "views: checking that every stage of $(RESULT_DIR) is up to date"
+	@STAGE_CHECK_ONLY=1 $(MAKE) --no-print-directory $(VIEWS_SOURCE) RESULT_DIR=$(BASE_DIR) > $(dir $(RESULT_DIR))views_check_$(notdir $(RESULT_DIR)).log 2>&1 || \
+		{ cat $(dir $(RESULT_DIR))views_check_$(notdir $(RESULT_DIR)).log; echo "views: $(RESULT_DIR) is not up to date, run make signoff first"; exit 1; }
+	@$(MAKE) --no-print-directory views-stages
+
+VIEWS_SOURCE ?= netlist
+
+.PHONY: views-stages
+views-stages:
 	@mkdir -p $(HANDOFF_DIR)
 	@$(STAGE) views_netlist $(HANDOFF_DIR)/$(DESIGN)_pg.v $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final_pg.v -- \
 		sh -c 'cp $(RESULT_DIR)/6_final.v $(HANDOFF_NETLIST) && cp $(RESULT_DIR)/6_final_pg.v $(HANDOFF_DIR)/$(DESIGN)_pg.v'
@@ -228,7 +267,7 @@ views: netlist
 		cp flow/setup_platform.sh $(HANDOFF_DIR)/setup_platform.sh
 	@echo "views: copying the sign-off reports from $(SIGNOFF_DIR)"
 	@python3 flow/views_signoff.py $(SIGNOFF_CONFIG) $(SIGNOFF_DIR) $(HANDOFF_DIR) $(RESULT_DIR)/6_final.odb
-	@python3 flow/views_manifest.py $(HANDOFF_DIR)
+	@python3 flow/views_manifest.py $(HANDOFF_DIR) $(RELEASE)
 	@WITHDRAWN_WORK_DIR=$(RESULT_DIR)/withdrawn_macro tests/withdrawn_macro.sh handoff $(HANDOFF_DIR)
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -246,20 +285,89 @@ eco:
 power-sources: final
 	ODB=$(RESULT_DIR)/6_final.odb OUT=signoff/power_sources.toml openroad -python -exit flow/power_sources.py
 
-# Build to GDS, then run sign-off and the project's own checks, and fail if any of them failed.
+# Sign-off and the project's own checks of one result folder, with its configuration
+define signoff_checks
+	@status=0; \
+	echo "signoff: signoff run $(2)"; \
+	signoff run $(2) -D result=$(1) --out $(3) $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff: scan shift simulation of $(1)/6_final.odb"; \
+	RESULT_DIR=$(1) tests/scan_shift.sh -o $(1)/scan_shift $(1)/6_final.odb || status=1; \
+	echo "signoff: four-state simulation of $(1)/6_final.v"; \
+	tests/four_state.sh $(1)/6_final.v $(1)/four_state || status=1; \
+	echo "signoff: Vt mix of $(1)/6_final.odb"; \
+	VT_MIX_ODB=$(1)/6_final.odb openroad -exit -no_init tests/vt_mix.tcl || status=1; \
+	echo "signoff: floorplan and scan checks of $(4)"; \
+	CHECK_DB=$(4) $(OPENROAD) flow/check_floorplan.tcl || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: $(2) FAILED, see above"; else echo "signoff: $(2) and every own check passed"; fi; \
+	exit $$status
+endef
+
+# Release 1.1: the change is a patch on a copy of the design, synthesized with the same script,
+# and an ECO on the 1.0 final database, which stays as it is
+ECO_DIR := build/$(DESIGN)_eco
+ECO_SOURCE := build/eco/src
+ECO_STAGE := env RESULT_DIR=$(ECO_DIR) $(STAGE)
+ECO_SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
+
+.PHONY: eco-source eco-synth eco-changes eco-route eco-final eco-netlist eco-bench
+
+eco-source:
+	@$(ECO_STAGE) eco_source $(ECO_SOURCE)/design.json eco/apply.sh eco/idle_register.patch rtl sim model tb doc design.json -- \
+		eco/apply.sh $(ECO_SOURCE)
+
+eco-synth: eco-source platform
+	@$(ECO_STAGE) 1_synth $(ECO_DIR)/1_synth.v $(ECO_SOURCE) eco/synth.sh flow/synth.tcl $(SETTINGS) $(PLATFORM_STAMP) -- \
+		eco/synth.sh $(ECO_SOURCE)/design.json
+	@grep -E "^ +[0-9]+ .* cells$$|Chip area" $(ECO_DIR)/reports/1_synth_stat.txt
+
+eco-changes: eco-synth final
+	@$(ECO_STAGE) eco_changes $(ECO_DIR)/eco/changes.json $(BASE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
+		eco/changes.sh eco/find_changes.py eco/netlist_json.tcl $(SETTINGS) $(PLATFORM_STAMP) -- \
+		eco/changes.sh $(BASE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/eco
+	@grep "find_changes: " $(ECO_DIR)/logs/eco_changes.log
+
+eco-route: eco-changes
+	@$(ECO_STAGE) 5_eco $(ECO_DIR)/5_eco.odb $(BASE_DIR)/6_final.odb $(ECO_DIR)/eco/changes.json eco/patch.tcl \
+		$(CONSTRAINTS) $(SETTINGS) -- env BASE_DIR=$(BASE_DIR) CHANGES=$(ECO_DIR)/eco/changes.json $(OPENROAD) eco/patch.tcl
+	@cat $(ECO_DIR)/reports/5_eco_summary.txt
+
+eco-final: eco-route
+	@$(MAKE) --no-print-directory fill-stages RESULT_DIR=$(ECO_DIR)
+
+eco-netlist: eco-final
+	@$(MAKE) --no-print-directory netlist-stages RESULT_DIR=$(ECO_DIR)
+
+# Bench of the patched design, as CI runs it
+eco-bench: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
+
+# Build both levels to GDS, then run sign-off and the own checks on each, and fail if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: netlist power-sources
-	@status=0; \
-	echo "signoff: signoff run signoff/$(DESIGN).toml"; \
-	signoff run signoff/$(DESIGN).toml -D result=$(RESULT_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	echo "signoff: scan shift simulation of the final database"; \
-	RESULT_DIR=$(RESULT_DIR) tests/scan_shift.sh -o $(RESULT_DIR)/scan_shift $(RESULT_DIR)/6_final.odb || status=1; \
-	echo "signoff: four-state simulation of the final netlist"; \
-	tests/four_state.sh $(RESULT_DIR)/6_final.v $(RESULT_DIR)/four_state || status=1; \
-	echo "signoff: Vt mix of the final database"; \
-	VT_MIX_ODB=$(RESULT_DIR)/6_final.odb openroad -exit -no_init tests/vt_mix.tcl || status=1; \
-	echo "signoff: floorplan and scan checks"; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see above"; else echo "signoff: every check passed"; fi; \
+.PHONY: signoff-base signoff-eco views-eco release
+
+signoff:
+	@$(MAKE) --no-print-directory netlist power-sources
+	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-base eco-netlist || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see above"; else echo "signoff: both levels signed off"; fi; \
+	exit $$status
+
+signoff-base: netlist power-sources
+	$(call signoff_checks,$(BASE_DIR),signoff/$(DESIGN).toml,$(SIGNOFF_DIR),$(BASE_DIR)/4_place.odb)
+
+signoff-eco: eco-netlist
+	$(call signoff_checks,$(ECO_DIR),signoff/$(DESIGN)_eco.toml,$(ECO_SIGNOFF_DIR),$(ECO_DIR)/5_eco.odb)
+
+views-eco:
+	@$(MAKE) --no-print-directory views VIEWS_SOURCE=eco-netlist RESULT_DIR=$(ECO_DIR) HANDOFF_DIR=build/handoff/1.1 \
+		SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml RELEASE=1.1
+
+# Every level from a clean checkout: build, sign off, own checks, and the hand-off sets of 1.0 and 1.1
+release:
+	@$(MAKE) --no-print-directory netlist power-sources
+	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-base eco-netlist || status=1; \
+	$(MAKE) --no-print-directory -k -j2 views signoff-eco || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: FAILED, see above"; else echo "release: both levels signed off, hand-off sets in build/handoff/1.0 and build/handoff/1.1"; fi; \
 	exit $$status

@@ -231,9 +231,12 @@ foreach net [$block getNets] {
         continue
     }
     incr routed
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$limit getRoutingLevel]} {
-            lappend layer_problems "[$net getName] has wire on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [$limit getRoutingLevel]} {
+            lappend layer_problems "[$net getName] has wire on [$layer getName]"
             break
         }
     }
@@ -253,7 +256,7 @@ proc driver_through_buffers {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
             return ""
         }
         set net [[$driver findITerm A] getNet]
@@ -286,7 +289,7 @@ proc loads_through_buffers {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
         } else {
             lappend found $iterm

@@ -44,6 +44,12 @@ if [ -f "$stamp" ] && [ -e "$output" ] && [ "$(cat "$stamp")" = "$checksum" ]; t
     exit 0
 fi
 
+# Refuse to run when only a check of the stamps is asked for
+if [ -n "${STAGE_CHECK_ONLY:-}" ]; then
+    echo "run_stage: $name is not up to date and would run again" >&2
+    exit 1
+fi
+
 echo "run_stage: $name: running, log in $log"
 rm -f "$stamp"
 start=$(date +%s)

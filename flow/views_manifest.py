@@ -39,6 +39,7 @@ out taps, fill and decap cells, which the GDS holds.
 
 def main():
     handoff_dir = sys.argv[1]
+    release = sys.argv[2] if len(sys.argv) > 2 else "unreleased"
     files = []
     for folder, _, names in os.walk(handoff_dir):
         for name in names:
@@ -71,7 +72,7 @@ def main():
     source = f"commit {commit or 'unknown'}" + (", with changes in the working tree" if changed else "")
 
     with open(os.path.join(handoff_dir, "MANIFEST.txt"), "w") as manifest:
-        manifest.write(f"care_raster hand-off set\n\nSource: {source}\n\n{NOTES}\n")
+        manifest.write(f"care_raster hand-off set\n\nRelease: {release}\nSource: {source}\n\n{NOTES}\n")
         width = max(len(path) for path, *_ in rows)
         manifest.write(f"{'File':<{width}}  {'Bytes':>11}  {'SHA-256':<64}  Stage\n")
         for path, size, checksum, stage in rows:

@@ -8,8 +8,8 @@ that covers it. Rows R1 to R8 come from the first review of the plan, and rows
 C1 to C3 from a second review of the same plan. Row C4 comes from the
 gate-level runs of ``signoff`` from random start states. Rows E1 to E3 come
 from a review of the release 1.1 change (``IDLE`` at 0x12 and the new ``ID``)
-before its RTL was written, and their fixes are still to be taken into the
-plan, the interface and the ECO. The test names are the testbench's runs
+before its RTL was written. Their fixes are in the interface specification,
+the plan and the ECO's patch, and the run named beside each covers it. The test names are the testbench's runs
 (``+test=NAME``) and the flow's stages.
 
 .. list-table::
@@ -142,12 +142,13 @@ plan, the interface and the ECO. The test names are the testbench's runs
        ``signoff`` on the RTL and on the ECO netlist. The plan's release 1.1
        change touches only the RTL.
      - moderate
-     - The ECO's patch also sets ``ID_VALUE`` in the model to 0x43520002,
-       replaces 0x12 in the run's list of unlisted addresses with 0x13, and
-       adds ``+test=idle`` to the bench runs of the ECO's sign-off
-       configuration.
-     - ``+test=ring`` and ``+test=idle`` in the ECO's sign-off, on the 1.1
-       RTL and on the ECO netlist
+     - The ECO's patch also sets ``ID_VALUE`` in the model to 0x43520002 and
+       replaces 0x12 in the run's list of unlisted addresses with 0x13. The
+       bench may hold twelve runs, so in 1.1 the run ``+test=idle`` runs the
+       register ring test and then the idle test, in place of
+       ``+test=ring``.
+     - ``+test=idle`` in the ECO's sign-off, on the 1.1 RTL, the patched
+       synthesis and the ECO netlist (runs r08 and r09)
    * - E2
      - The plan expects no hold repair on the new paths into ``read_hold``
        because they start about 60 ps after its clock. That figure sets the
@@ -182,6 +183,6 @@ plan, the interface and the ECO. The test names are the testbench's runs
        map write has returned. The Idle register section states that a
        command offered but not transferred does not show in ``IDLE``, and
        Tile commands states that ``cmd_valid`` may fall without a transfer.
-     - ``+test=idle`` (a command offered through a core reset, ``IDLE`` read
-       in the first cycle after the reset returns 0x3F while ``cmd_ready`` is
-       low, and the tile is written with the map in force when it enters)
+     - not covered: ``+test=idle`` resets the core with every lane busy and
+       the command port full, but no command is then still offered on
+       ``cmd_*``, so the case of this row has no test in runs r08 and r09

@@ -4,10 +4,11 @@ Care-area rasterizer floorplan and flow
 The block is one flat placement of about 38,000 cells and 20 SRAM macros on
 ASAP7. Data flows west to east: the host ports and the node store sit in the
 west, the four walkers in the middle, the tile buffers and the mask ports in
-the east. The 512-bit image bus crosses from the north edge to the south edge
-on M7 and touches none of the rasterizer's logic. This guide tells you how the
-flow builds the block up to placement, and where each size and margin comes
-from. The floorplan follows *Care-area rasterizer architecture, Floorplan*.
+the east. The 512-bit image bus enters on M7 pins at the north edge, crosses
+to the south edge and touches none of the rasterizer's logic. This guide
+tells you how the flow builds the block up to placement, and where each size
+and margin comes from. The floorplan follows *Care-area rasterizer
+architecture, Floorplan*.
 
 Running the flow
 ----------------
@@ -531,6 +532,50 @@ global routes' parasitics, then legalization and incremental global routing.
 The second round is there because legalizing the first round's hold buffers
 moved neighbours. Detailed routing starts only if setup is within 50 ps and
 hold within 5 ps of met, and the stage fails on any violation left.
+
+Pass-through hop
+~~~~~~~~~~~~~~~~
+
+The router has no layer rule for the hop between the pass-through bands, so
+it routes the 512 hop nets, each from the BUFx3 beside a first-stage flop to
+its second-stage flop, on whichever vertical layer has room. In run r07 they
+went mostly to M5 and M3, and only 35 of them to M7, the layer of the bus's
+pins.
+The table gives the hop's wire by layer, summed over the route segments of
+the final DEF (the same sum over every net gives sign-off's wire lengths by
+layer exactly), beside the layer's usage in the global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - Hop wire (um)
+     - Share of the layer's signal wire
+     - Global-route usage
+   * - M3
+     - 13,332
+     - 10.7%
+     - 36.7%
+   * - M5
+     - 40,679
+     - 65.2%
+     - 23.3%
+   * - M7
+     - 3,675
+     - 72.7%
+     - 2.6%
+   * - M2, M4, M6
+     - 1,721
+     - 0.9%
+     - 13.6 to 37.0%
+
+The global route had no overflow, detailed routing left no violation and the
+hop keeps at least +672 ps of setup slack, so the routing stands, and release
+1.1 keeps it. If you start a new base, reserve M7 tracks for the 512 hop nets
+with a layer range or route guides over their pin columns. M7 has about 2,860
+tracks across the core, the straps take about a sixth, and the hop needs 512,
+which also frees about 40,000 um of M5.
 
 ECO
 ---

@@ -17,20 +17,29 @@ sizes, budgets and grid are derived in *Care-area rasterizer plan* and
 Hand-off set
 ------------
 
-You build the hand-off set after the sign-off run, from the repository's root:
+One command builds both releases from a clean checkout, from the
+repository's root:
 
 .. code-block:: text
 
-   make signoff                      # final database, sign-off run, own checks
-   make views                        # hand-off set in build/handoff
+   make release                      # both levels, sign-off, own checks, both hand-off sets
    make views-withdrawn-selftest     # the withdrawn-RAM test on planted views
 
-``make views`` writes every view from the final database, reads each one
-back with the tool that uses it and stops on any error or warning that marks
-a bad view. It then copies the sign-off reports, writes ``MANIFEST.txt``
-(size, SHA-256 and the stage that made each file, with the source commit) and
-runs the withdrawn-RAM test over every view. ``HANDOFF_DIR`` names another
-folder.
+``make release`` builds the 1.0 database, applies the 1.1 change as an ECO on
+it, signs off both with their own configurations, runs the own checks on
+both, and writes the hand-off sets of 1.0 and 1.1 into ``build/handoff/1.0``
+and ``build/handoff/1.1``. Every stage runs at eight threads, the only count
+that the Makefile accepts, because placement and routing repeat exactly only
+at a fixed count. ``make views`` and ``make views-eco`` write one hand-off set
+each, and stop without building anything if a stage of its database is not up
+to date, so that a hand-off set always comes from the database that was
+signed off.
+
+Each set is written from its final database. Every view is read back with
+the tool that uses it, and a view with an error or a warning that marks it
+as bad stops the step. The step then copies the sign-off reports, writes
+``MANIFEST.txt`` (the release, the source commit, and the size, SHA-256 and
+making stage of each file) and runs the withdrawn-RAM test over every view.
 
 .. list-table::
    :header-rows: 1
@@ -686,3 +695,23 @@ own checks.
 The margins are small, so leave the block's own setup and hold margin to
 your level's timing. The values are in ``signoff/report.json`` of the
 hand-off set, which is the sign-off run that ``make views`` copied.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register and changes one value, and nothing else that
+you connect to. ``IDLE`` at ring address 0x12 reads 0x3F exactly when no
+load, command or tile is in flight, and ``ID`` reads 0x43520002 in place of
+0x43520001 (*Care-area rasterizer interface*, Registers and Idle register).
+A host that waits for ``IDLE`` should read ``ID`` first, because 0x12 reads
+zero in 1.0. Before it changes the class map, the host holds ``cmd_valid``
+low and waits for ``IDLE`` bits 3:0 and 5 to read 1 (Class map).
+
+1.1 is an ECO on the 1.0 database. The outline, the pins (shapes, layers and
+order), the macros, the clock tree and the place of every 1.0 cell are
+unchanged, which sign-off's frozen check confirms, so the LEF and the pin
+table of 1.0 stand for 1.1 as well. The ECO added 191 cells and
+removed 73 in the ring bridge's read path and the ring node's ID
+logic, and routed about 500 nets again.
+
+The timing models of 1.1 were not compared with those of 1.0 in this run.

@@ -309,8 +309,342 @@ check from ``scan_en`` and delay cells for the pass-through's inputs bring the
 count to about 1,400, so the block holds about 42,000 cells, 12% under the
 48,000 that the plan expected.
 
+Pass-through hop
+----------------
+
+The hop from the first pass-through stage in the north band to the second
+stage in the south band is a north to south wire of about 105 um for each of
+the 512 bits. Each bit leaves its first-stage flop through a BUFx3 beside it,
+and the hop net runs from that buffer to the second-stage flop. No layer is
+reserved for these nets, so the router treats them like any other net and
+puts them on the vertical layers with room. In run r07 the hop takes M5 for
+378 bits, M3 for 99 and M7 for 35, with short M2, M4 and M6 jogs. The table
+gives the hop's wire in the final database of run r07 and each layer's usage
+in its global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - Layer
+     - Hop wire (um)
+     - Bits whose longest run is on it
+     - All signal wire on the layer (um)
+     - Global-route usage
+   * - M3
+     - 13,332
+     - 99
+     - 125,032
+     - 36.7%
+   * - M5
+     - 40,679
+     - 378
+     - 62,387
+     - 23.3%
+   * - M7
+     - 3,675
+     - 35
+     - 5,053
+     - 2.6%
+   * - M2, M4, M6
+     - 1,721
+     - 0
+     - 185,353
+     - 13.6 to 37.0%
+   * - all
+     - 59,407
+     - 512
+     - 377,825
+     - 24.8%
+
+The hop fits on these layers. The global route had no overflow on any layer,
+detailed routing left no violation, and the hop's paths keep at least
++672.1 ps of setup slack at SS and +27.8 ps of hold slack at FF (an STA
+session on the final database with its extracted parasitics, mode ``func``).
+The hop is about two thirds of all M5 signal wire, so M5 is the layer that a
+denser block would run short of first.
+
+A later base should keep the hop on M7, above the logic's layers and on the
+tracks of its own pins. M7 has about 2,860 tracks across the core at its
+0.064 um pitch, the supply straps take about a sixth of them, and the hop
+needs 512, about one in five of the rest. The router must be told, with a
+layer range or route guides that reserve M7 tracks for the 512 hop nets.
+Release 1.1 is an ECO of the 1.0 database and keeps the hop as routed.
+
+Worst setup paths
+-----------------
+
+The worst setup paths of release 1.0 end on the enables of the clock gates of
+lane 1's leaf-queue entries. All of them start at bit 22 of the node register
+of lane 1's walker context 2, the top bit of the child base index, and run
+through the node's decode in the walker into the write enables of the queue's
+entries. That is 15 cells, 13 gates and two buffers, one of them a BUFx24
+that drives 94 loads. The stage after that buffer takes about 157 ps
+including its wire.
+
+The path is critical because of where its two ends are clocked, more than
+because of its length. The node register's clock passes the context's own
+clock gate and two BUFx12 and arrives at 366.5 ps at SS. An entry's gate
+stands at the head of its own branch, so its clock arrives about 110 to
+135 ps earlier, and the gate's setup of 37 to 39 ps comes on top. The logic
+and wire take 763 to 777 ps of the 943 ps cycle. The source's clock arrival is
+the same in all four rows of the table (SS, mode ``func``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Stage
+     - Endpoint
+     - Gate clock (ps)
+     - Setup slack (ps)
+   * - 5_route
+     - entry 1
+     - 231.1
+     - -12.2
+   * - 5_route
+     - entry 6
+     - 258.6
+     - +2.6
+   * - 6_final
+     - entry 1, one BUFx4 ahead of its clock pin
+     - 255.9
+     - +12.3
+   * - 6_final
+     - entry 6
+     - 257.3
+     - +1.3
+
+The ECO stage put one BUFx4 ahead of the clock pin of each of the six gates
+that missed at 5_route (entries 0, 1, 3, 5, 7 and 8, from -12.2 to -3.0 ps),
+which made their clocks about 25 ps later. Entry 6 met at 5_route and was
+left alone. The block's final worst slack of +1.3 ps is on it, 1.3 ps less
+than before the ECO, because its leaf clock net was routed again. Three rows
+are in the stages' timing reports and the ECO's changes in its summary. Entry
+6 at 5_route and the clock paths come from STA sessions on the two databases
+with their extracted parasitics.
+
+The next base should take this path off the gates' enables. One way is to
+register the push count and records, so that each entry's enable comes from a
+flop. A leaf then enters the queue one cycle later, outside the fetch loop,
+and the room check must count the push in flight. The other is to clock the
+entry gates from a point of the tree that is no earlier than the node
+registers' clock, so that the tree builder balances them instead of the ECO.
+Release 1.1 keeps these paths as released.
+
+Verification
+------------
+
+The testbench compares every mask row with the reference model and every
+core register with its own counts. The mutant check of sign-off then changes
+one bit of the RTL at a time and expects some bench run to fail.
+
+Held-cycle counters
+~~~~~~~~~~~~~~~~~~~
+
+The run ``+test=stall`` ends with a check of ``HOLD_L`` against a count that
+the bench takes from the ports alone. With the mask ports stalled, each lane
+receives tiles of 21 nodes with 64 leaves of 4 pixels (256 row writes). The
+first tile waits in the reader and the second in the other tile buffer, so
+the third fills the leaf queue and holds its node in every cycle. A fourth
+tile adds a context that holds for tile order, which makes two held contexts
+in every cycle.
+
+The bench reads ``HOLD_L`` at the start and at the end of a window, and the
+counter must grow by the held contexts times the core cycles between the two
+reads, to within one cycle of holds. The core takes a read a fixed number of
+its cycles after the last byte of the frame, and only the phase between the
+ring and core clocks moves that, by less than one cycle. The window with two
+held contexts lasts 32,968 cycles, so every lane's counter passes a multiple
+of 65,536 inside it and the carry into bits 31:16 is checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Held contexts
+     - Expected growth
+     - Growth, lanes 0 to 3
+   * - three tiles a lane
+     - 1
+     - 1,080.5
+     - 1,080, 1,081, 1,080, 1,081
+   * - four tiles a lane
+     - 2
+     - 67,309.3
+     - 67,310, 67,308, 67,310, 67,308
+
+The table gives the figures of the run ``+test=stall`` on the 1.0 RTL. The
+check catches mutant 27, bit 3 of lane 1's lower counter half stuck at 0 in
+its adder, which the 1.0 bench let through. ``HOLD_1`` then grows by 1 in the
+first window.
+
+After the ports are released, ``LOOP_WORST`` must read 4, because held cycles
+are left out of the fetch loop. A core reset follows. ``LOOP_WORST`` must then
+read 0, stay at 0 after a one-fetch tile on each lane, and read 4 after a
+21-fetch tile on each lane.
+
+Mutants that no port can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five mutants that survived the 1.0 bench change no port in any run, the last
+one while ``scan_en`` is low. No test can catch them, so you can leave them as
+survivors when the mutant check lists them. The reasons below were also
+checked by formal proofs of each module against its mutant, on scratch copies
+that the repository does not keep. The numbers are those of the mutant
+check with the default seed, except 107, which is drawn with seed 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Mutant
+     - Change
+     - Why no port sees it
+   * - 5, ``hold_carry`` of lane 2 in ``ring_bridge``
+     - bit 1 of the 3-bit sum ``hold_low[1:0] + held`` stuck at 1 in front of
+       the compare with 3
+     - A 3-bit value is above 3 when its bit 2 is set, and the forced bit 1
+       does not reach bit 2. The carry is the same for every input.
+   * - 101 and 105, ``measuring`` of lane 3 context 0 and of lane 0 context 3
+       in ``walk_context``
+     - next value stuck at 1
+     - ``measuring`` enables the loop count and gates ``loop_sample``, and
+       both matter only from a grant to the same context's next request. In
+       that time the original is also 1. The grant sets it, the node store
+       returns the node two cycles after its grant, and only the decode of
+       that node clears it, in the cycle of the next request. Every grant
+       restarts the count at 1, so counting outside that time never reaches
+       ``LOOP_WORST``.
+   * - 107, ``measuring`` of lane 0 context 1 in ``walk_context``
+     - reset value 1 instead of 0
+     - For the same reason. The count then runs from the reset to the first
+       grant, which restarts it, and no request comes before that grant.
+   * - 108, read enable of tile buffer 1 in lane 1's ``mask_reader``
+     - ``~writer_buffer`` stuck at 1
+     - Buffer 1 is also read while the reader works on buffer 0. The reader
+       takes a word only in the cycle after its read, from the buffer that it
+       read, so the extra reads reach no register. A read changes no word of
+       the buffer model, and a read beside a write returns the old word.
+
+The proofs for 101, 105 and 107 rest on two facts of the surrounding logic.
+A fetch comes back exactly two cycles after its grant unless a core reset
+comes between, which a separate proof of the arbiter and the node store
+shows. The walker starts only a context with no fetch in flight, which a
+monitor on a scratch build saw hold in all twelve bench runs.
+
+With ``scan_en`` high every clock gate is open, so the mask output's row
+register loads in every cycle and mutant 108 can put a stale word of buffer 1
+on ``mask1_data``. During shift the flops carry scan data, and
+*Care-area rasterizer interface*, section Scan, gives the ports no meaning
+then.
+
 RTL freeze
 ----------
 
 The RTL is frozen from commit ``d338f57`` on, with the outline above. After
 it, an RTL change needs a reason from a report, a review or a failing test.
+
+Release 1.1 change
+------------------
+
+Release 1.1 is an ECO of the released 1.0 database. It adds ``IDLE`` at ring
+address 0x12 and sets ``ID`` to 0x43520002 (*Care-area rasterizer
+interface*, Registers and Idle register). No register is added: each bit of
+``IDLE`` is formed from flops that exist and goes straight into the ring
+bridge's read-value multiplexer (``read_value``), which ``read_hold`` takes
+at the end of the cycle of ``access_take``, like the other read values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 36 34
+
+   * - Bit
+     - Module (in lane L)
+     - Existing registers
+     - Bit is
+   * - L
+     - ``origin_fifo``, ``mask_output``
+     - ``u_origin_fifo.count[2:0]``; ``u_mask_output.full``, ``shown``,
+       ``ready``
+     - ``count == 0`` and not ``full & ~taken``, where ``taken = full &
+       ~shown & ready`` is the output stage's own term
+   * - 4
+     - ``load_port``
+     - ``write_valid``
+     - ``~write_valid``
+   * - 5
+     - ``command_port``
+     - ``head_valid``
+     - ``~head_valid``
+
+The origin FIFO counts a lane's tiles from the edge at which the lane takes
+the command (push on the lane's ``cmd_valid``) to the edge at which row 31
+enters the output stage (pop on ``row_valid & accept & row_last``). Every
+busy context, leaf-queue record, span-writer record, written buffer and
+reader row of the lane belongs to one of these tiles, so the count covers the
+walker, leaf queue, span writer and tile buffers at once, without their own
+flags (``busy_count``, the queue's ``count``, ``current_valid``, ``waiting``,
+``reading``, the flight and half-row flags). The output stage covers row 31
+from there to its transfer: ``taken`` is high in the cycle after the
+transfer, so the bit reads 1 in that cycle, as the interface requires. The
+same three flops already give ``tile_done`` to the ``TILES_L`` counters. The
+command port's tail is valid only with its head (the port's own check), so
+``head_valid`` alone tells whether it holds a command, and ``write_valid``
+is high only in the cycle after a load's transfer, because a waiting load
+wins the next slot. The flops have only inverted outputs, so bits 4 and 5
+are the ``QN`` of ``write_valid`` and ``head_valid`` as they stand.
+
+In the RTL of 1.1, the reference of the ECO's equivalence check,
+``origin_fifo`` outputs ``count == 0``, ``mask_output`` outputs ``full &
+~taken``, and ``lane`` combines them into one ``idle`` output. The command
+port outputs ``head_valid``, and ``write_valid`` is already a top-level net
+(the arbiter's ``load_valid``). ``ring_bridge`` takes the four lane bits and
+the two port flags, and ``read_value`` gains ``8'h12: {26'd0, ~head_valid,
+~write_valid, lane_idle}``. A write to 0x12 matches neither clear, so it is
+ignored. ``BLOCK_ID`` in ``ring_node`` becomes ``32'h4352_0002``. The
+netlist holds no tie cells for the ID: synthesis folded the constant into the
+load logic of ``u_ring_node.frame_data``, and only bits 0 and 1 change, so the
+ECO moves the address-0 term from the input of ``frame_data[0]`` to that of
+``frame_data[1]``, two to four cells on ``ring_clk`` with over 800 ps of
+slack.
+
+The added logic is 30 to 40 cells, about 3 um2, against 41,996 cells in
+run r07: three to four a lane for the lane bit (an AND3 of the count flops'
+``QN``, a gate for ``full & ~taken`` and the combining gate), none for bits 4
+and 5, one or two for the 0x12 decode of ``frame_address`` beside the decode
+of 0x10 and 0x11, one or two AND-OR cells in each input cone of
+``read_hold[5:0]`` and about eight repeaters on the six long wires.
+
+Run r07 did not put the ring bridge in the west host strip: ``read_hold`` and
+its multiplexer sit near the middle of the block at about x = 101 to 110 um,
+y = 66 to 70 um, with the ring node beside them. The output stages of lanes 0
+to 3 sit in the east at about (136, 90), (166, 76), (163, 51) and (173, 33),
+their origin counts at about (132, 72), (131, 69), (109, 52) and (112, 44),
+``write_valid`` at (2, 62) and ``head_valid`` at (8, 51) in the west strip. The
+longest new wires thus run about 105 um from lane 3's output stage and about
+105 and 110 um from the two host-port flops, and lane 0's the shortest, about
+60 um.
+
+``read_hold`` is clocked through its gate about 60 to 70 ps before the source
+flops (317 ps against 376 to 386 ps of latency in r07 at SS, the latest being
+lane 1's output stage), so a new path has about 819 ps from its source's
+clock: 943 ps less 69 ps, 30 ps of uncertainty and 25 ps of setup. The
+estimate at SS is 80 ps clock to output, about 100 ps
+in the lane's gates, under 200 ps for a buffered wire of 110 um (Node fetch
+loop) and about 60 ps for the new term in the multiplexer's last two stages,
+about 440 ps, which leaves about 390 ps. The present worst path into ``read_hold``, from
+``worst_pair`` through the ``LOOP_WORST`` comparator, has 383 ps in r07, and
+``tile_done``, from lane 3's output stage over 77 um to its counter's gate,
+arrives 227 ps after its clock with 500 ps to spare. The decode's path from
+``frame_address`` (ring to core, 943 ps maximum delay) has 358 ps in r07 and
+gains at most one gate. The source flops' existing paths have at least 142 ps
+(``head_valid`` to a lane's request gate), so each new wire leaves its flop
+through its own buffer and loads those paths by one input. For hold the
+comparison runs the other way: at FF in r07 the source flops are clocked at
+187 to 195 ps and ``read_hold`` at 210 to 211 ps, so a source can launch up to
+24 ps before the capture, and a new path needs about 39 ps with the hold
+uncertainty and the flop's hold time. The shortest one, from lane 0's origin
+count about 37 um from ``read_hold[0]``, has a flop and three gates, so no
+hold repair is expected. The ECO's timing reports at FF check it. No multicycle exception is set: the bits change in any cycle, and the
+interface gives the value of the answer cycle.

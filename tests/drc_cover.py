@@ -1,0 +1,125 @@
+# DRC window coverage
+# Run as: $PYTHON_EXE tests/drc_cover.py runs/r07_drc_cover.csv 0=build/signoff/release 2=build/signoff/drc_seed2 ...
+import argparse
+import csv
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+window_um = 10.0
+slack_um = 1.0
+die_layer = (235, 0)
+via_layers = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
+
+
+def fail(text):
+    print(f"drc_cover: ERROR: {text}")
+    sys.exit(1)
+
+
+def read_report(folder):
+    path = os.path.join(folder, "report.json")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+        check = report["checks"]["drc"]
+        figures = report["figures"]
+        violations = int(figures["drc_violations"])
+        stock = int(figures["drc_stock_markers"])
+        seconds = float(check["seconds"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read the drc results of {path}: {error!r}")
+    if check["status"] not in ("pass", "fail"):
+        fail(f"{path}: the drc check ended as {check['status']}")
+    counts = None
+    for note in check.get("notes", []):
+        match = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if match:
+            counts = (int(match.group(1)), int(match.group(2)))
+    if counts is None:
+        fail(f"{path}: no note gives the number of windows")
+    return violations, stock, seconds, counts
+
+
+# Find the grid square that a window file was cut around
+def locate(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cells()[0]
+    die_index = layout.find_layer(*die_layer)
+    if die_index is None:
+        fail(f"{path} has no die area on layer {die_layer[0]}/{die_layer[1]}")
+    die = top.dbbox_per_layer(die_index)
+    columns = math.ceil(die.width() / window_um)
+    rows = math.ceil(die.height() / window_um)
+    pitch_x, pitch_y = die.width() / columns, die.height() / rows
+
+    # Take the vias, since only those that touch the window are written whole
+    vias = db.Box()
+    for layer in via_layers:
+        index = layout.find_layer(*layer)
+        if index is not None:
+            vias += top.bbox_per_layer(index)
+    if vias.empty():
+        fail(f"{path} holds no vias to place it by")
+    vias = vias.to_dtype(layout.dbu)
+
+    column = int((vias.center().x - die.left) // pitch_x)
+    row = int((vias.center().y - die.bottom) // pitch_y)
+    square = db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
+                     die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
+    if not vias.inside(square.enlarged(slack_um, slack_um)):
+        fail(f"{path}: vias span {vias}, more than the square {square}")
+
+    # Number the squares row by row from the south-west corner
+    return row * columns + column, columns * rows
+
+
+parser = argparse.ArgumentParser(description="Tabulate the DRC windows of sign-off runs")
+parser.add_argument("csv")
+parser.add_argument("runs", nargs="+", help="SEED=FOLDER, in the order the runs were made")
+args = parser.parse_args()
+
+# Read every report before the slower window files
+runs = []
+for run in args.runs:
+    seed, separator, folder = run.partition("=")
+    if not separator or not seed.isdigit():
+        fail(f"{run} is not SEED=FOLDER")
+    runs.append((seed, folder, read_report(folder)))
+print(f"drc_cover: read {len(runs)} reports")
+
+union = set()
+table = []
+for seed, folder, (violations, stock, seconds, (drawn, total)) in runs:
+
+    # Place each window file of the run
+    files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+    if len(files) != drawn:
+        fail(f"{folder}: {len(files)} window files, the report names {drawn}")
+    windows = set()
+    for path in files:
+        index, squares = locate(path)
+        if squares != total:
+            fail(f"{path}: a grid of {squares} squares, the report names {total}")
+        windows.add(index)
+    if len(windows) != drawn:
+        fail(f"{folder}: {drawn} window files fall on only {len(windows)} squares")
+
+    new = windows - union
+    union |= windows
+    table.append([int(seed), " ".join(str(index) for index in sorted(windows)), len(new), len(union),
+                  violations, stock, round(seconds)])
+    print(f"drc_cover: seed {seed}: {drawn} windows, {len(new)} new, union {len(union)} of {total}, "
+          f"{violations} violations, {stock} stock markers, {seconds:.0f} s")
+
+with open(args.csv, "w", newline="") as handle:
+    writer = csv.writer(handle)
+    writer.writerow(["seed", "windows", "new_windows", "union_windows", "violations", "stock_markers", "seconds"])
+    writer.writerows(table)
+print(f"drc_cover: wrote {args.csv}, {len(table)} runs, {len(union)} of {total} windows checked")

@@ -18,7 +18,7 @@ Run r09: SIGNOFF PASS care_raster, every own check passed, hand-off set in `buil
 
 Figures that rest on the SRAM macros' timing views are estimates, since the kit's views are typical-only. `signoff` adds the specification's macro power on top of each macro's own Liberty power, so its IR figure is taken at 128 mW in all, more than the 48 mW that the plan estimates. The tile interval is the sustained interval from each lane's third tile, because only the pipeline's fill at a lane's first tiles runs over 64 cycles (the specification's tile-rate section). The setup and hold margins at sign-off are small (under 1.5 ps and 0.7 ps in both releases). The pass-through's hop between its north and south bands is routed on M4 to M6 rather than on M7, and the plan now states the layers that the layout uses (*Care-area rasterizer plan*, Image bus pass-through).
 
-DRC: sign-off checks 46 of the die's 228 windows per run; the seeds run on the 1.0 GDS are being recorded, and the die was not shown to be covered for 1.1.
+DRC: sign-off checks 46 of the die's 228 windows per run; on the 1.0 GDS of run r07, 19 seeds (0, 2 to 19) together checked 182 of the 228 windows with 0 violations (runs/r07_drc_cover.csv); 46 windows were never drawn, so the die is not fully covered. The 1.1 GDS was checked only on the windows of the default seed in run r09.
 
 ## Layout of the repository
 

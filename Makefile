@@ -363,11 +363,20 @@ views-eco:
 	@$(MAKE) --no-print-directory views VIEWS_SOURCE=eco-netlist RESULT_DIR=$(ECO_DIR) HANDOFF_DIR=build/handoff/1.1 \
 		SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml RELEASE=1.1
 
+# How far the timing models of 1.1 differ from those of 1.0, corner by corner
+.PHONY: views-compare
+views-compare:
+	@(for corner in SS TT FF; do \
+		echo "corner $$corner"; \
+		python3 flow/views_compare.py build/handoff/1.0/$(DESIGN)_$$corner.lib build/handoff/1.1/$(DESIGN)_$$corner.lib || exit 1; \
+	done) > build/handoff/compare_1.0_1.1.txt; status=$$?; cat build/handoff/compare_1.0_1.1.txt; exit $$status
+
 # Every level from a clean checkout: build, sign off, own checks, and the hand-off sets of 1.0 and 1.1
 release:
 	@$(MAKE) --no-print-directory netlist power-sources
 	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-base eco-netlist || status=1; \
 	$(MAKE) --no-print-directory -k -j2 views signoff-eco || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
+	$(MAKE) --no-print-directory views-compare || status=1; \
 	if [ $$status -ne 0 ]; then echo "release: FAILED, see above"; else echo "release: both levels signed off, hand-off sets in build/handoff/1.0 and build/handoff/1.1"; fi; \
 	exit $$status

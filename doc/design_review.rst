@@ -183,6 +183,11 @@ the plan and the ECO's patch, and the run named beside each covers it. The test 
        map write has returned. The Idle register section states that a
        command offered but not transferred does not show in ``IDLE``, and
        Tile commands states that ``cmd_valid`` may fall without a transfer.
-     - not covered: ``+test=idle`` resets the core with every lane busy and
-       the command port full, but no command is then still offered on
-       ``cmd_*``, so the case of this row has no test in runs r08 and r09
+     - ``+test=idle``, case "a command offered through a core reset": a
+       command is offered on ``cmd_*`` during a core reset and a read of
+       ``IDLE`` is answered in the first cycle after it, which reads 0x3F,
+       and the command is taken later; then the host withdraws an offer made
+       through a reset, reads 0x3F, writes an inverted class map and offers
+       the command again, and the scoreboard checks its tile against the new
+       map. The case was added after runs r08 and r09 and first ran in run
+       r10

@@ -315,7 +315,28 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
 diff -ruN a/tb/care_raster_tb.sv b/tb/care_raster_tb.sv
 --- a/tb/care_raster_tb.sv
 +++ b/tb/care_raster_tb.sv
-@@ -1700,7 +1700,7 @@
+@@ -189,6 +189,7 @@
+   longint core_release_negedge = 0;
+   bit load_taken = 1'b0;
+   bit command_taken = 1'b0;
++  bit command_hold = 1'b0;  // the host withdraws and holds back its offer
+ 
+   initial
+     foreach (uncertain_node[i])
+@@ -342,8 +343,11 @@
+       cmd_valid = 1'b0;
+       command_taken = 1'b0;
+     end
++    if (command_hold && cmd_valid)
++      cmd_valid = 1'b0;
+     if (!cmd_valid) begin
+-      if (command_queue.size() > 0 && $urandom_range(99) >= command_gap_percent) begin
++      if (!command_hold && command_queue.size() > 0 &&
++          $urandom_range(99) >= command_gap_percent) begin
+         cmd_valid = 1'b1;
+         cmd_data = command_queue[0].data;
+       end else begin
+@@ -1700,7 +1704,7 @@
      logic [47:0] frame;
      logic [47:0] reply;
      bit returned;
@@ -324,7 +345,7 @@ diff -ruN a/tb/care_raster_tb.sv b/tb/care_raster_tb.sv
  
      trees = new(0, 1800);
      for (int k = 0; k < 4; k++)
-@@ -1732,6 +1732,8 @@
+@@ -1732,6 +1736,8 @@
        ring_write(unknown[k], {$urandom});
        ring_expect(unknown[k], 32'd0, "unknown address");
      end
@@ -333,7 +354,7 @@ diff -ruN a/tb/care_raster_tb.sv b/tb/care_raster_tb.sv
  
      // Class map: every entry through a tile of each class
      note("class map entries");
-@@ -1966,6 +1968,8 @@
+@@ -1966,6 +1972,8 @@
      check_counters("after reload");
    endtask
  
@@ -342,7 +363,7 @@ diff -ruN a/tb/care_raster_tb.sv b/tb/care_raster_tb.sv
    // ---------------------------------------------------------------------------
    // Run selection, watchdog and verdict
  
-@@ -2000,6 +2004,10 @@
+@@ -2000,6 +2008,10 @@
        "ring": test_ring();
        "empty": test_empty();
        "scan": test_scan();
@@ -356,7 +377,7 @@ diff -ruN a/tb/care_raster_tb.sv b/tb/care_raster_tb.sv
 diff -ruN a/tb/idle_test.svh b/tb/idle_test.svh
 --- a/tb/idle_test.svh
 +++ b/tb/idle_test.svh
-@@ -0,0 +1,837 @@
+@@ -0,0 +1,910 @@
 +// Idle register test
 +
 +  // ---------------------------------------------------------------------------
@@ -1105,6 +1126,78 @@ diff -ruN a/tb/idle_test.svh b/tb/idle_test.svh
 +    idle_expect(IDLE_AT_REST, "lane 0 done after a pass reset");
 +  endtask
 +
++  // A command offered through a core reset is in no place that IDLE shows (design review E3)
++  task automatic idle_offered_reset_case(int lane, int root);
++    logic [31:0] value;
++    logic [31:0] low;
++    logic [31:0] high;
++    longint pinned;
++    longint transfer;
++    bit seen;
++
++    note("a command offered through a core reset");
++    set_ready(100);
++    wait_idle(2000, 10);
++    seen = 1'b0;
++    for (int attempt = 0; attempt < 3 && !seen; attempt++) begin
++      transfer = idle_command_cycle;
++      @(negedge core_clk);
++      core_rst_n = 1'b0;
++      core_wait(3);
++      command(lane, root);
++      // Loads offered through the reset mark the first cycle after it, as bit 4 then falls
++      repeat (150) idle_marker_load();
++      fork
++        idle_read("read with a command offered through a core reset", value, pinned);
++        begin
++          @(idle_frame_taken);
++          core_wait(20 + attempt * 7);
++          core_rst_n = 1'b1;
++        end
++      join
++      if (value !== IDLE_AT_REST)
++        fail($sformatf("command offered through a core reset: IDLE reads %08h, expected %08h",
++                       value, IDLE_AT_REST));
++      wait_command_ready();
++      wait_loads();
++      wait_idle(2000, 10);
++      // Offered from the reset on and never withdrawn, so waiting until its transfer
++      if (idle_command_cycle == transfer || idle_command_cycle <= idle_reset_end)
++        fail("the command offered through a core reset was not taken after it");
++      else if (pinned >= 0 && pinned == idle_reset_end && idle_command_cycle > pinned)
++        seen = 1'b1;
++    end
++    idle_require(seen, "cycle 1 after a core reset with a command offered");
++
++    // The Class map rule: the host withdraws the offer before it reads IDLE, then writes
++    // the map, and the tile of the command offered again is drawn with the new map only
++    note("an offered command withdrawn for a map write after a core reset");
++    transfer = idle_command_cycle;
++    @(negedge core_clk);
++    core_rst_n = 1'b0;
++    core_wait(3);
++    command(lane, root);
++    core_wait(2);
++    if (cmd_valid !== 1'b1)
++      fail("the command is not offered during the core reset");
++    core_rst_n = 1'b1;
++    command_hold = 1'b1;
++    core_wait(2);
++    if (cmd_valid !== 1'b0 || idle_command_cycle != transfer)
++      fail("the offered command was not withdrawn before cmd_ready rose");
++    wait_command_ready();
++    idle_expect(IDLE_AT_REST, "command withdrawn after a core reset");
++    low = model.map_word(1'b0);
++    high = model.map_word(1'b1);
++    set_class_map(~low, ~high);
++    command_hold = 1'b0;
++    wait_idle(2000, 10);
++    if (idle_command_cycle == transfer)
++      fail("the command offered again was not taken");
++    idle_expect(IDLE_AT_REST, "tile with the new map done");
++    set_class_map(low, high);
++  endtask
++
 +  // Random traffic on every port
 +  task automatic idle_random_case(ref int roots [$]);
 +    logic [31:0] value;
@@ -1187,6 +1280,7 @@ diff -ruN a/tb/idle_test.svh b/tb/idle_test.svh
 +    idle_core_reset_case(full[3]);
 +    idle_ring_reset_case(full[2]);
 +    idle_pass_reset_case(full[0]);
++    idle_offered_reset_case(2, full[2]);
 +    idle_random_case(roots);
 +
 +    ring_expect(ADDR_ID, ID_VALUE, "ID at the end");

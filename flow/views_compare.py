@@ -51,22 +51,41 @@ def main():
         fail("usage: views_compare.py OLD.lib NEW.lib")
     old = read_arcs(sys.argv[1])
     new = read_arcs(sys.argv[2])
-    only = sorted(set(old) ^ set(new))
-    worst = (0.0, None)
+    only = sorted(set(old) ^ set(new), key=str)
     changed = 0
-    for key in sorted(set(old) & set(new)):
+    beyond = 0
+    kinds = {}
+    pins = {}
+    for key in sorted(set(old) & set(new), key=str):
         if len(old[key]) != len(new[key]):
             fail(f"table sizes differ for {key}")
-        difference = max(abs(a - b) for a, b in zip(old[key], new[key]))
-        if difference > 0:
+        steps = [b - a for a, b in zip(old[key], new[key])]
+        largest = max(steps, key=abs)
+        if largest != 0:
             changed += 1
-        if difference > worst[0]:
-            worst = (difference, key)
+        if abs(largest) > 1.0:
+            beyond += 1
+        pin, related, kind, table = key
+        low, high = kinds.get(kind, ((0.0, None), (0.0, None)))
+        if min(steps) < low[0]:
+            low = (min(steps), key)
+        if max(steps) > high[0]:
+            high = (max(steps), key)
+        kinds[kind] = (low, high)
+        if abs(largest) > abs(pins.get(pin, (0.0, None))[0]):
+            pins[pin] = (largest, key)
     print(f"views_compare: {len(old)} tables in {sys.argv[1]}, {len(new)} in {sys.argv[2]}, "
-          f"{len(only)} in one only, {changed} differ")
-    if worst[1] is not None:
-        pin, related, kind, table = worst[1]
-        print(f"views_compare: largest difference {worst[0]:.2f} ps (or fF) on {pin}, {kind} from {related}, {table}")
+          f"{len(only)} in one only, {changed} differ, {beyond} by more than 1 ps (or fF)")
+    for kind in sorted(kinds, key=str):
+        (low, low_key), (high, high_key) = kinds[kind]
+        for text, step, key in (("fell", low, low_key), ("rose", high, high_key)):
+            if key is not None:
+                print(f"views_compare: {kind}: most {text} {step:+.2f} on {key[0]} from {key[1]}, {key[3]}")
+    moved = sorted(((step, pin) for pin, (step, _) in pins.items() if abs(step) > 1.0),
+                   key=lambda item: -abs(item[0]))
+    print(f"views_compare: {len(moved)} pins have a table that moved by more than 1 ps (or fF)")
+    for step, pin in moved[:20]:
+        print(f"views_compare: pin {pin}: {step:+.2f}")
     for key in only[:20]:
         print(f"views_compare: only in one: {key}")
 

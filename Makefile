@@ -122,8 +122,14 @@ vt-mix-selftest: place
 	VT_MIX_ODB=$(RESULT_DIR)/4_place.odb VT_MIX_BAD_ODB=build/vt_mix_selftest/bad.odb $(OPENROAD) tests/vt_mix_selftest.tcl
 	! VT_MIX_ODB=build/vt_mix_selftest/bad.odb $(OPENROAD) tests/vt_mix.tcl
 
+# The window comparison of two GDS files, on small drawn layouts, planted changes and bad inputs
+.PHONY: gds-diff-selftest
+gds-diff-selftest:
+	$(PYTHON_EXE) tests/gds_window_diff_selftest.py build/gds_window_diff_selftest
+
 ci:
 	$(MAKE) ci-bench
+	$(MAKE) gds-diff-selftest
 	$(MAKE) eco-bench
 	$(MAKE) random-start
 	$(MAKE) random-start-selftest

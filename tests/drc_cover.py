@@ -1,5 +1,8 @@
 # DRC window coverage
 # Run as: $PYTHON_EXE tests/drc_cover.py runs/r07_drc_cover.csv 0=build/signoff/release 2=build/signoff/drc_seed2 ...
+# For a GDS made by an ECO from a checked one, --base-csv names the older GDS's record and
+# --changed the windows in which the two differ (tests/gds_window_diff.py --out): the
+# windows checked on the older GDS that did not change count as checked, and are listed.
 import argparse
 import csv
 import glob
@@ -83,7 +86,11 @@ def locate(path):
 parser = argparse.ArgumentParser(description="Tabulate the DRC windows of sign-off runs")
 parser.add_argument("csv")
 parser.add_argument("runs", nargs="+", help="SEED=FOLDER, in the order the runs were made")
+parser.add_argument("--base-csv", help="record of the DRC runs on the GDS that the ECO started from")
+parser.add_argument("--changed", help="windows in which the two GDS files differ, one a line after a header")
 args = parser.parse_args()
+if bool(args.base_csv) != bool(args.changed):
+    fail("--base-csv and --changed go together")
 
 # Read every report before the slower window files
 runs = []
@@ -117,6 +124,33 @@ for seed, folder, (violations, stock, seconds, (drawn, total)) in runs:
                   violations, stock, round(seconds)])
     print(f"drc_cover: seed {seed}: {drawn} windows, {len(new)} new, union {len(union)} of {total}, "
           f"{violations} violations, {stock} stock markers, {seconds:.0f} s")
+
+carried = set()
+if args.base_csv:
+    try:
+        with open(args.base_csv) as handle:
+            base_rows = list(csv.DictReader(handle))
+        with open(args.changed) as handle:
+            lines = handle.read().split()
+        if not lines or lines[0] != "window":
+            fail(f"{args.changed} does not start with the header 'window'")
+        changed = {int(word) for word in lines[1:]}
+        base = set()
+        for row in base_rows:
+            if int(row["violations"]) != 0:
+                fail(f"{args.base_csv}: seed {row['seed']} had violations")
+            base |= {int(word) for word in row["windows"].split()}
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the base record: {error!r}")
+    if not base_rows:
+        fail(f"{args.base_csv} holds no run")
+    carried = (base - changed) - union
+    table.append(["base", " ".join(str(index) for index in sorted(carried)), len(carried),
+                  len(union | carried), 0, "", ""])
+    print(f"drc_cover: {len(base)} windows checked on the base GDS, {len(changed)} changed, "
+          f"{len(carried)} unchanged and not drawn here carried over")
+    union |= carried
+print(f"drc_cover: not checked: {' '.join(str(index) for index in sorted(set(range(total)) - union))}")
 
 with open(args.csv, "w", newline="") as handle:
     writer = csv.writer(handle)

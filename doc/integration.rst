@@ -666,35 +666,44 @@ macro power in the IR figure.
 State of sign-off
 -----------------
 
-The hand-off set comes from run r07, a clean ``make signoff`` whose sign-off
-reads SIGNOFF PASS (commit ``54a18d3``). Every check passed, and so did the
-own checks.
+Both hand-off sets come from run r10, one ``make release`` on a clean
+checkout of commit ``dcf9718`` with an empty build folder. Both levels read
+SIGNOFF PASS, every own check passed on both, and ``signoff run --release``
+passed on the 1.1 configuration. Release 1.1 (``build/handoff/1.1``) is the
+current set.
 
-.. list-table:: Sign-off figures of this hand-off set (run r07)
+.. list-table:: Sign-off figures of the two hand-off sets (run r10)
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Value
+     - 1.0
+     - 1.1
    * - Setup WNS at SS, every mode and clock
      - 0
      - +1.3 ps
+     - +0.7 ps
    * - Hold WNS at SS, TT and FF, every mode
      - 0
+     - +0.7 ps
      - +0.7 ps
    * - Port skew, every clock
      - 5% of the period (30 ps at least)
      - 39.4 ps worst, within each clock's limit
+     - 39.3 ps worst, within each clock's limit
    * - Clock slew at TT
      - 60 ps
+     - 52.8 ps
      - 52.8 ps
    * - Static IR drop, ``VDD`` and ``VSS``, at SS
      - 3%
      - 2.11% and 1.76%
+     - 2.11% and 1.76%
 
 The margins are small, so leave the block's own setup and hold margin to
-your level's timing. The values are in ``signoff/report.json`` of the
-hand-off set, which is the sign-off run that ``make views`` copied.
+your level's timing. The values are in ``signoff/report.json`` of each
+hand-off set, which is the sign-off run that ``make views`` or ``make
+views-eco`` copied.
 
 Release 1.1
 -----------
@@ -714,4 +723,50 @@ table of 1.0 stand for 1.1 as well. The ECO added 191 cells and
 removed 73 in the ring bridge's read path and the ring node's ID
 logic, and routed about 500 nets again.
 
-The timing models of 1.1 were not compared with those of 1.0 in this run.
+``make release`` ends by comparing the timing models of the two sets, table
+by table (``build/handoff/compare_1.0_1.1.txt``, written by
+``flow/views_compare.py``). Of the 7,250 tables at each corner, 5,021 differ
+at SS (5,020 at TT, 5,014 at FF), nearly all by less than a picosecond, from
+the wiring that the ECO routed again. One input moves by more:
+
+.. list-table:: Largest changes from the 1.0 to the 1.1 timing models (run r10)
+   :header-rows: 1
+
+   * - Arc
+     - SS 1.0
+     - SS 1.1
+     - FF 1.0
+     - FF 1.1
+   * - ``ring_in_valid`` hold to ``ring_clk``, falling input
+     - 23.7 ps
+     - 55.9 ps
+     - 16.9 ps
+     - 45.0 ps
+   * - ``ring_in_valid`` hold, rising input
+     - -12.8 ps
+     - 23.1 ps
+     - 5.6 ps
+     - 33.3 ps
+   * - ``ring_in_valid`` setup, falling input
+     - 301.9 ps
+     - 257.4 ps
+     - 168.5 ps
+     - 130.5 ps
+
+The port buffer of ``ring_in_valid`` drives the ring node's byte counter and
+the old gates of the ring node's ``frame_data[1:0]`` cone, which the ECO
+replaced by the new ones, so the ECO routed that net again. It came out
+shorter (20.3 fF in place of 27.0 fF at FF), the slew at the gates that it
+drives fell from 72 to 56 ps, and the shortest path from the port, into the
+ring node's ``byte_count[1]``, became 26.5 ps faster at FF (an own timing
+report of the two final databases, mode ``func``, FF alone). The hold
+requirement of ``ring_in_valid`` therefore rises
+by up to 36 ps and its setup requirement falls by up to 44 ps. The port
+budget above still holds, since its minimum of 0 counts from the mean clock
+arrival at the block's ring registers (211 ps after the ``ring_clk`` pin at
+SS in sign-off), and sign-off's port timing passes in 1.1. A top that times
+the ring with the models must use the 1.1 models for a 1.1 instance.
+``ring_in_data[5]`` moves by 6.6 ps at SS. Every other arc,
+clock-to-output and clock-tree path included, moves by at most 2.6 ps at SS,
+1.7 ps at TT and 2.2 ps at FF. No arc was added or removed.
+

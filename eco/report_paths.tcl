@@ -1,24 +1,7 @@
 # Timing of the ECO's changed flops at one corner
 
-source flow/settings.tcl
-source flow/load.tcl
+source eco/load_corner.tcl
 set_thread_count $thread_count
-
-set mode $::env(MODE)
-set corner $::env(CORNER)
-
-# Load this corner alone, as sign-off does
-read_platform_lefs
-source $platform_dir/liberty_suppressions.tcl
-suppress_message STA 1111
-foreach lib [concat [liberty_files $corner $repair_vts] [macro_liberty_files $corner]] {
-    read_liberty $lib
-}
-read_stage $result_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/care_raster_$mode.sdc
-read_spef $result_dir/6_final.spef
-suppress_message STA 1010
 
 # Report the worst path into each changed flop
 set delay [expr {$corner eq "FF" ? "min" : "max"}]

@@ -89,3 +89,35 @@ standard-cell area without fill and taps.
      - 0 (router), DRC clean
      - 6,652
      - r07_signoff.rst
+   * - r08
+     - ``c0812b0``, on the databases of r07
+     - 1.1 ECO on the 1.0 database, routed, sign-off of the ECO
+     - +0.8 (sign-off, every clock)
+     - 0.0
+     - +0.7
+     - not run (incremental route)
+     - 0 (router), DRC clean in the drawn windows
+     - 6,662
+     - r08_eco.rst
+   * - r09
+     - ``892ae33``
+     - clean make release: both levels, sign-off, own checks, both hand-off
+       sets; ``--release`` of 1.1 on the same build
+     - +1.3 (1.0), +0.7 (1.1)
+     - 0.0
+     - +0.7
+     - 0
+     - 0 (router), DRC clean in the drawn windows
+     - 6,652 (1.0), 6,662 (1.1)
+     - r10_release.rst
+   * - r10
+     - ``dcf9718``
+     - clean make release, as r09 with the idle test's row E3 case and the
+       timing-model comparison
+     - +1.3 (1.0), +0.7 (1.1)
+     - 0.0
+     - +0.7
+     - 0
+     - 0 (router), DRC clean in the drawn windows
+     - 6,652 (1.0), 6,662 (1.1)
+     - r10_release.rst

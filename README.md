@@ -6,19 +6,72 @@
 
 The picture above shows the cells and macros as placed in run r07. The routed layout, with the signal layers M2 to M7 drawn from the GDS, is in `runs/r07_routed.png` (1.0) and `runs/r09_eco_routed.png` (1.1).
 
-Two releases are signed off, and the hand-off set of release 1.1 is the current one. Release 1.0 is the block as first signed off. Release 1.1 adds the read-only register `IDLE` at ring address 0x12 and reads `ID` as 0x43520002, and is made as an ECO on the 1.0 database, which stays as released (*Care-area rasterizer interface*, Registers and Idle register). Run r09 built both from a clean checkout of commit `892ae33` with one command, `make release`: the 1.0 database, its sign-off and own checks, the ECO on that database, its sign-off and own checks, and both hand-off sets. RTL freeze of 1.0 is declared in the plan from commit `d338f57`, with a die of 185.328 x 116.640 um.
+Two releases are signed off, and the hand-off set of release 1.1 is the current one. Release 1.0 is the block as first signed off. Release 1.1 adds the read-only register `IDLE` at ring address 0x12 and reads `ID` as 0x43520002, and is made as an ECO on the 1.0 database, which stays as released (*Care-area rasterizer interface*, Registers and Idle register). Run r10 built both from a clean checkout of commit `dcf9718` with one command, `make release`: the 1.0 database, its sign-off and own checks, the ECO on that database, its sign-off and own checks, both hand-off sets and the comparison of their timing models. `signoff run signoff/care_raster_eco.toml --release` then passed on the same build, and release 1.1 is the ECO database of run r10. RTL freeze of 1.0 is declared in the plan from commit `d338f57`, with a die of 185.328 x 116.640 um. The record of runs r09 and r10 in `runs/` gives what was run, the timing of every mode and corner before and after the ECO, and what was not checked.
 
 ## Release 1.1 (current)
 
-Run r09 (`make release` on a clean checkout of `892ae33`): SIGNOFF PASS care_raster-eco (30 passed; not applicable: antenna, rebuilt, levels, faults), every own check passed, hand-off set in `build/handoff/1.1`. The ECO added 191 cells, removed 73, moved none. Frozen: pins, pin order, outline, placement (73 removed cells excepted), clock tree unchanged.
+Hand-off set `build/handoff/1.1` of run r10 (`make release`, clean checkout of `dcf9718`). Integration notes, including how far the 1.1 timing models differ from 1.0's, are in *Care-area rasterizer integration*, Release 1.1.
+
+| Target (the specification's) | Limit | Result | Commit, run |
+|---|---|---|---|
+| Setup at SS, every mode and clock, 5% OCV, 30 ps uncertainty, extracted | WNS >= 0 | +0.7 ps | `dcf9718`, r10 |
+| Hold at SS, TT and FF, every mode | WNS >= 0 | +0.7 ps | `dcf9718`, r10 |
+| Port skew at the port registers | 5% of the period, at least 30 ps | 39.3 ps worst (within each clock's limit) | `dcf9718`, r10 |
+| Clock slew at TT | at most 60 ps | 52.8 ps | `dcf9718`, r10 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met | `dcf9718`, r10 |
+| Fetch loop, `fetch_loop_cycles` | at most 4 | 4 | `dcf9718`, r10 bench |
+| Tile rate, `tile_interval_cycles` | at most 64 | 64.00 (from each lane's third tile) | `dcf9718`, r10 bench |
+| `IDLE` and `ID`, `+test=idle` | every bit in every case of the Idle register section | pass (RTL, synthesized and ECO netlists) | `dcf9718`, r10 |
+| SLVT share | at most 32% | 1.4% of 42,114 cells | `dcf9718`, r10 |
+| Static IR drop per rail at SS | at most 3% | 2.11% VDD, 1.76% VSS | `dcf9718`, r10 |
+| DRC | clean | 0 violations in the windows drawn; coverage below | `dcf9718`, r10 |
+| LVS | clean | clean | `dcf9718`, r10 |
+| Equivalence with the patched synthesis and RTL | proved | proved | `dcf9718`, r10 |
+| Frozen: pins, pin order, outline, placement, clock tree | unchanged from 1.0 | unchanged (73 removed cells excepted) | `dcf9718`, r10 |
+| Cells added (goal) | at most 240 | 191 | `dcf9718`, r10 |
+| Cells removed (goal) | at most 120 | 73 | `dcf9718`, r10 |
+| Cells moved (goal) | 0 | 0 | `dcf9718`, r10 |
+| Nets rerouted (goal) | at most 800 | 512 | `dcf9718`, r10 |
+| Gate-level runs, scan shift of eight chains, four-state | pass | pass | `dcf9718`, r10 |
+| Coverage, mutants on the patched RTL | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, mutants pass | `dcf9718`, r10 |
+| SIGNOFF PASS, and the release bars | | SIGNOFF PASS (30 passed), `--release` passed | `dcf9718`, r10 |
 
 ## Release 1.0
 
-Run r09: SIGNOFF PASS care_raster, every own check passed, hand-off set in `build/handoff/1.0`; its route reports equal those of run r07. Figures of run r07: setup +1.3 ps, hold +0.7 ps, IR 2.11% VDD and 1.76% VSS, 41,996 cells, tile interval 64.00, fetch loop 4.
+Hand-off set `build/handoff/1.0` of run r10. Its layout is the one released from run r07: the route reports of runs r09 and r10 equal r07's, and `tests/gds_window_diff.py` finds r07's and r10's GDS equal in every window.
+
+| Target (the specification's) | Limit | Result | Commit, run |
+|---|---|---|---|
+| Setup at SS, every mode and clock, 5% OCV, 30 ps uncertainty, extracted | WNS >= 0 | +1.3 ps | `dcf9718`, r10 |
+| Hold at SS, TT and FF, every mode | WNS >= 0 | +0.7 ps | `dcf9718`, r10 |
+| Port skew at the port registers | 5% of the period, at least 30 ps | 39.4 ps worst (within each clock's limit) | `dcf9718`, r10 |
+| Clock slew at TT | at most 60 ps | 52.8 ps | `dcf9718`, r10 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met | `dcf9718`, r10 |
+| Fetch loop, `fetch_loop_cycles` | at most 4 | 4 | `dcf9718`, r10 bench |
+| Tile rate, `tile_interval_cycles` | at most 64 | 64.00 (from each lane's third tile) | `dcf9718`, r10 bench |
+| First tile latency, `first_tile_latency_cycles` | reported | 84 | `dcf9718`, r10 bench |
+| SLVT share | at most 32% | 1.4% of 41,996 cells | `dcf9718`, r10 |
+| Starting utilization, aspect | 53%, 1.6 | 52.84%, 1.6000 | `54a18d3`, r07 |
+| Die area | 21,616.0 to 21,617.5 um2 | 21,616.7 um2 | `dcf9718`, r10 |
+| Static IR drop per rail at SS | at most 3% | 2.11% VDD, 1.76% VSS | `dcf9718`, r10 |
+| DRC | clean | 0 violations in the windows drawn; coverage below | `dcf9718`, r10 |
+| LVS | clean | clean | `dcf9718`, r10 |
+| Equivalence with the synthesized netlist and the RTL | proved | proved | `dcf9718`, r10 |
+| Gate-level runs, three random starts and all ones | pass | pass | `dcf9718`, r10 |
+| Scan shift, eight chains | flushed, memories unchanged | pass | `dcf9718`, r10 |
+| Size | about 48,000 placed cells | 38,364 placed, 41,996 final (without taps and fill) | `dcf9718`, r10 |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, mutants pass | `dcf9718`, r10 |
+| SIGNOFF PASS | | SIGNOFF PASS (29 passed) | `dcf9718`, r10 |
+
+Release 1.0 was first signed off and released from run r07 (`54a18d3`, `signoff run --release` passed on that build).
+
+## What the figures leave out
 
 Figures that rest on the SRAM macros' timing views are estimates, since the kit's views are typical-only. `signoff` adds the specification's macro power on top of each macro's own Liberty power, so its IR figure is taken at 128 mW in all, more than the 48 mW that the plan estimates. The tile interval is the sustained interval from each lane's third tile, because only the pipeline's fill at a lane's first tiles runs over 64 cycles (the specification's tile-rate section). The setup and hold margins at sign-off are small (under 1.5 ps and 0.7 ps in both releases). The pass-through's hop between its north and south bands is routed on M4 to M6 rather than on M7, and the plan now states the layers that the layout uses (*Care-area rasterizer plan*, Image bus pass-through).
 
-DRC: sign-off checks 46 of the die's 228 windows per run; on the 1.0 GDS of run r07, 19 seeds (0, 2 to 19) together checked 182 of the 228 windows with 0 violations (runs/r07_drc_cover.csv); 46 windows were never drawn, so the die is not fully covered. The 1.1 GDS was checked only on the windows of the default seed in run r09.
+DRC is sampled, and the die is not fully checked. Sign-off's DRC checks 46 of the die's 228 windows of 10 um per run, drawn at random with more weight on windows that hold more wires, and `--seed` draws others. On the 1.0 GDS (runs r07, r09 and r10, equal in every window), 19 seeds (0, 2 to 19) together checked 182 of the 228 windows with 0 violations (`runs/r07_drc_cover.csv`); 46 windows, mostly over the SRAM macros where few wires run, were never drawn. On the 1.1 GDS, 16 seeds (0, 2 to 13, 21 to 23) drew 181 windows with 0 violations; with 3 windows that the ECO left unchanged and that were checked on the 1.0 GDS, 184 of 228 are checked, and 44 are not, 15 of them changed by the ECO (`runs/r10_eco_drc_cover.csv`, `runs/r10_eco_changed_windows.csv`). Full cover by seeds alone would take several hundred runs of about 14 minutes each.
+
+Other weaknesses: the design review's row E3 (a command offered on `cmd_*` through a core reset, which `IDLE` does not show) is met by a host rule in the specification's Class map section, not by the hardware, and the bench checks the case and the rule. The arguments that mutants 5, 101, 105, 107 and 108 change no port rest on proofs on scratch copies that the repository does not keep (*Care-area rasterizer plan*, Verification).
 
 ## Layout of the repository
 
@@ -42,10 +95,10 @@ The project needs the installed `signoff` command (sign-off checks), OpenROAD, Y
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff` on the bench with coverage and mutants, `signoff` on the lock, design and bench of the 1.1 configuration (the patched copy of the design), the random-start simulation of every bench run and its self-test, the flow through placement, `signoff --early` on the placed database and the project's own checks.
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff` on the bench with coverage and mutants, `signoff` on the lock, design and bench of the 1.1 configuration (the patched copy of the design), the random-start simulation of every bench run and its self-test, the flow through placement, `signoff --early` on the placed database, the project's own checks and the self-test of the GDS window comparison (`tests/gds_window_diff.py`).
 
 ```
-make release                # both releases from a clean checkout: build, sign-off, own checks, hand-off sets (about four hours)
+make release                # both releases from a clean checkout: build, sign-off, own checks, hand-off sets, model comparison (about three to four hours)
 make place                  # synthesis, floorplan, scan swap, placement
 make check-floorplan        # floorplan and scan targets on the placed database
 make ci                     # everything that CI runs
@@ -61,6 +114,6 @@ Every stage runs at eight threads. The Makefile refuses any other `THREADS`, bec
 
 Release 1.1 lives in `eco/`: the change as a patch (`eco/idle_register.patch`) to the RTL, model and testbench, which make applies to a copy in `build/eco/src`, and the ECO's scripts. The patched copy is synthesized with the same script, `eco/find_changes.py` finds the flops whose next-state function changed (netlists compared point by point, random vectors and then z3 proofs), and `eco/patch.tcl` copies those flops' input cones into the 1.0 final database, removes the gates that no longer drive anything, places the new cells with every start cell locked and routes incrementally. Fill, GDS, extraction and the reports then run as for 1.0. `signoff/care_raster_eco.toml` signs it off with a `[frozen]` table and goals on the change's size.
 
-The own checks are the random-start simulation (`tests/random_start.sh`), the scan shift simulation (`tests/scan_shift.sh`), the four-state reset simulation (`tests/four_state.sh`), the Vt mix (`tests/vt_mix.tcl`), the floorplan and scan check (`flow/check_floorplan.tcl`) and the withdrawn-macro test (`tests/withdrawn_macro.sh`, on the synthesized netlist and on every view of the hand-off set). Each has been seen to fail on a bad input by its self-test target.
+The own checks are the random-start simulation (`tests/random_start.sh`), the scan shift simulation (`tests/scan_shift.sh`), the four-state reset simulation (`tests/four_state.sh`), the Vt mix (`tests/vt_mix.tcl`), the floorplan and scan check (`flow/check_floorplan.tcl`) and the withdrawn-macro test (`tests/withdrawn_macro.sh`, on the synthesized netlist and on every view of the hand-off set). Each has been seen to fail on a bad input by its self-test target. Two tools serve the records: `tests/gds_window_diff.py` names the 10 um windows in which two GDS files differ (self-test `make gds-diff-selftest`, with planted changes and bad inputs), and `tests/drc_cover.py` tabulates the windows that sign-off's DRC runs drew. `eco/report_paths.tcl` and `eco/report_port.tcl` report the ECO's changed flops and one port's shortest paths, and `flow/release_figures.py` sets two sign-off reports side by side for a run record.
 
 `build/` is scratch space and can be a link to a cache folder. Every stage writes its database under `build/care_raster/` (1.0) or `build/care_raster_eco/` (1.1) and reruns only when its inputs change in content.

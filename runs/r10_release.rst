@@ -1,5 +1,5 @@
 Runs r09 and r10: both releases from one make run
-================================================
+=================================================
 
 Both runs are ``make release`` on a fresh clone with an empty build folder
 and an empty ``HOME``, with no step by hand. The command builds the 1.0

@@ -127,9 +127,16 @@ vt-mix-selftest: place
 gds-diff-selftest:
 	$(PYTHON_EXE) tests/gds_window_diff_selftest.py build/gds_window_diff_selftest
 
+# The own DRC of the windows that sign-off's sampled DRC never drew, on small drawn layouts with
+# planted violations and bad inputs
+.PHONY: drc-uncovered-selftest
+drc-uncovered-selftest:
+	$(PYTHON_EXE) tests/drc_uncovered_selftest.py build/drc_uncovered_selftest
+
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) gds-diff-selftest
+	$(MAKE) drc-uncovered-selftest
 	$(MAKE) eco-bench
 	$(MAKE) random-start
 	$(MAKE) random-start-selftest
@@ -376,6 +383,17 @@ views-compare:
 		echo "corner $$corner"; \
 		python3 flow/views_compare.py build/handoff/1.0/$(DESIGN)_$$corner.lib build/handoff/1.1/$(DESIGN)_$$corner.lib || exit 1; \
 	done) > build/handoff/compare_1.0_1.1.txt; status=$$?; cat build/handoff/compare_1.0_1.1.txt; exit $$status
+
+# The platform's DRC deck on each window of both GDS files that no sign-off DRC seed drew (the
+# cover tables in runs/), after make release. The stock rules come from each level's sign-off run.
+DRC_COVER_1.0 := runs/r11_drc_cover_1.0.csv
+DRC_COVER_1.1 := runs/r11_drc_cover_1.1.csv
+.PHONY: drc-uncovered
+drc-uncovered:
+	$(PYTHON_EXE) tests/drc_uncovered.py --gds $(BASE_DIR)/6_final.gds --cover $(DRC_COVER_1.0) \
+		--stock $(SIGNOFF_DIR) --out build/drc_uncovered/1.0 --csv build/drc_uncovered/1.0.csv -j 4
+	$(PYTHON_EXE) tests/drc_uncovered.py --gds $(ECO_DIR)/6_final.gds --cover $(DRC_COVER_1.1) \
+		--stock $(ECO_SIGNOFF_DIR) --out build/drc_uncovered/1.1 --csv build/drc_uncovered/1.1.csv -j 4
 
 # Every level from a clean checkout: build, sign off, own checks, and the hand-off sets of 1.0 and 1.1
 release:

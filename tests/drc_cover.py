@@ -7,16 +7,15 @@ import argparse
 import csv
 import glob
 import json
-import math
 import os
 import re
 import sys
 
 import klayout.db as db
 
-window_um = 10.0
+from die_grid import DieGrid
+
 slack_um = 1.0
-die_layer = (235, 0)
 via_layers = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 
 
@@ -54,13 +53,10 @@ def locate(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cells()[0]
-    die_index = layout.find_layer(*die_layer)
-    if die_index is None:
-        fail(f"{path} has no die area on layer {die_layer[0]}/{die_layer[1]}")
-    die = top.dbbox_per_layer(die_index)
-    columns = math.ceil(die.width() / window_um)
-    rows = math.ceil(die.height() / window_um)
-    pitch_x, pitch_y = die.width() / columns, die.height() / rows
+    try:
+        grid = DieGrid(layout, top, path)
+    except ValueError as error:
+        fail(str(error))
 
     # Take the vias, since only those that touch the window are written whole
     vias = db.Box()
@@ -72,15 +68,11 @@ def locate(path):
         fail(f"{path} holds no vias to place it by")
     vias = vias.to_dtype(layout.dbu)
 
-    column = int((vias.center().x - die.left) // pitch_x)
-    row = int((vias.center().y - die.bottom) // pitch_y)
-    square = db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
-                     die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
+    index = grid.index_at(vias.center())
+    square = grid.square(index)
     if not vias.inside(square.enlarged(slack_um, slack_um)):
         fail(f"{path}: vias span {vias}, more than the square {square}")
-
-    # Number the squares row by row from the south-west corner
-    return row * columns + column, columns * rows
+    return index, grid.total
 
 
 parser = argparse.ArgumentParser(description="Tabulate the DRC windows of sign-off runs")

@@ -17,7 +17,6 @@ import argparse
 import concurrent.futures
 import csv
 import json
-import math
 import os
 import re
 import subprocess
@@ -27,8 +26,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-window_um = 10.0
-die_layer = (235, 0)
+from die_grid import DieGrid
 
 
 def fail(text):
@@ -79,7 +77,7 @@ if not stock:
     fail("the sign-off runs name no stock rule")
 print(f"drc_uncovered: {len(stock)} stock rules: {' '.join(sorted(stock))}")
 
-# The die's grid, numbered row by row from the south-west corner as in tests/drc_cover.py
+# The die's grid, as in tests/drc_cover.py
 if not os.path.isfile(args.gds):
     fail(f"no GDS {args.gds}")
 if not os.path.isfile(args.deck):
@@ -90,14 +88,11 @@ tops = layout.top_cells()
 if len(tops) != 1:
     fail(f"{args.gds} has {len(tops)} top cells")
 top = tops[0]
-die_index = layout.find_layer(*die_layer)
-if die_index is None:
-    fail(f"{args.gds} has no die area on layer {die_layer[0]}/{die_layer[1]}")
-die = top.dbbox_per_layer(die_index)
-columns = math.ceil(die.width() / window_um)
-rows = math.ceil(die.height() / window_um)
-pitch_x, pitch_y = die.width() / columns, die.height() / rows
-total = columns * rows
+try:
+    grid = DieGrid(layout, top, args.gds)
+except ValueError as error:
+    fail(str(error))
+die, total = grid.die, grid.total
 
 if args.cover:
     drawn = set()
@@ -120,10 +115,7 @@ if not windows or min(windows) < 0 or max(windows) >= total:
 print(f"drc_uncovered: {len(windows)} windows of {total} to check: {' '.join(map(str, windows))}")
 
 
-def square(index):
-    row, column = divmod(index, columns)
-    return db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
-                   die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
+square = grid.square
 
 
 # A run-time copy of the deck with the thread count of a job. KLayout takes relative paths

@@ -699,9 +699,17 @@ current set.
      - 3%
      - 2.11% and 1.76%
      - 2.11% and 1.76%
+   * - DRC, every window of the die
+     - no violation
+     - 0 (sign-off's seeds on 207 of 228 windows, the own check on
+       the rest)
+     - 0 (sign-off's seeds on 206 of 228 windows, the own check on
+       the rest)
 
 The margins are small, so leave the block's own setup and hold margin to
-your level's timing. The values are in ``signoff/report.json`` of each
+your level's timing. Sign-off's DRC checks a sample of the die in each run, and the
+windows that no sampled run drew were checked by the project's own run of
+the platform's deck, not by sign-off (run r11). The values are in ``signoff/report.json`` of each
 hand-off set, which is the sign-off run that ``make views`` or ``make
 views-eco`` copied.
 

@@ -272,6 +272,9 @@ that the ECO changed (71, 77 to 80, 139, 157, 182, 184, 185, 191 to 193, 210,
 mostly on the wires, which the ECO changed little, so a seed draws nearly
 the same windows on both GDS files; both together checked 187 windows.
 
+Run r11 (``r11_drc.rst``) adds seeds on run r10's GDS files and an own check
+of the windows that no seed drew.
+
 What was not checked
 --------------------
 

@@ -121,3 +121,15 @@ standard-cell area without fill and taps.
      - 0 (router), DRC clean in the drawn windows
      - 6,652 (1.0), 6,662 (1.1)
      - r10_release.rst
+   * - r11
+     - ``dcf9718`` (build), ``2c712f6`` (own check)
+     - DRC of r10's two GDS files: more sign-off seeds, and the own check
+       on every window that no seed drew
+     - as r10
+     - as r10
+     - as r10
+     - as r10
+     - 0 violations in every window of both GDS files (sign-off's seeds,
+       and the own check on the rest)
+     - as r10
+     - r11_drc.rst

@@ -24,7 +24,7 @@ Hand-off set `build/handoff/1.1` of run r10 (`make release`, clean checkout of `
 | `IDLE` and `ID`, `+test=idle` | every bit in every case of the Idle register section | pass (RTL, synthesized and ECO netlists) | `dcf9718`, r10 |
 | SLVT share | at most 32% | 1.4% of 42,114 cells | `dcf9718`, r10 |
 | Static IR drop per rail at SS | at most 3% | 2.11% VDD, 1.76% VSS | `dcf9718`, r10 |
-| DRC | clean | 0 violations in the windows drawn; coverage below | `dcf9718`, r10 |
+| DRC | clean | 0 violations in every window: 206 of 228 checked by sign-off's DRC seeds (4 of them as unchanged windows of the 1.0 GDS), the rest by the own check (below) | `dcf9718`, r10 and r11 |
 | LVS | clean | clean | `dcf9718`, r10 |
 | Equivalence with the patched synthesis and RTL | proved | proved | `dcf9718`, r10 |
 | Frozen: pins, pin order, outline, placement, clock tree | unchanged from 1.0 | unchanged (73 removed cells excepted) | `dcf9718`, r10 |
@@ -54,7 +54,7 @@ Hand-off set `build/handoff/1.0` of run r10. Its layout is the one released from
 | Starting utilization, aspect | 53%, 1.6 | 52.84%, 1.6000 | `54a18d3`, r07 |
 | Die area | 21,616.0 to 21,617.5 um2 | 21,616.7 um2 | `dcf9718`, r10 |
 | Static IR drop per rail at SS | at most 3% | 2.11% VDD, 1.76% VSS | `dcf9718`, r10 |
-| DRC | clean | 0 violations in the windows drawn; coverage below | `dcf9718`, r10 |
+| DRC | clean | 0 violations in every window: 207 of 228 drawn by sign-off's DRC seeds, the rest by the own check (below) | `dcf9718`, r10 and r11 |
 | LVS | clean | clean | `dcf9718`, r10 |
 | Equivalence with the synthesized netlist and the RTL | proved | proved | `dcf9718`, r10 |
 | Gate-level runs, three random starts and all ones | pass | pass | `dcf9718`, r10 |
@@ -69,9 +69,15 @@ Release 1.0 was first signed off and released from run r07 (`54a18d3`, `signoff 
 
 Figures that rest on the SRAM macros' timing views are estimates, since the kit's views are typical-only. `signoff` adds the specification's macro power on top of each macro's own Liberty power, so its IR figure is taken at 128 mW in all, more than the 48 mW that the plan estimates. The tile interval is the sustained interval from each lane's third tile, because only the pipeline's fill at a lane's first tiles runs over 64 cycles (the specification's tile-rate section). The setup and hold margins at sign-off are small (under 1.5 ps and 0.7 ps in both releases). The pass-through's hop between its north and south bands is routed on M4 to M6 rather than on M7, and the plan now states the layers that the layout uses (*Care-area rasterizer plan*, Image bus pass-through).
 
-DRC is sampled, and the die is not fully checked. Sign-off's DRC checks 46 of the die's 228 windows of 10 um per run, drawn at random with more weight on windows that hold more wires, and `--seed` draws others. On the 1.0 GDS (runs r07, r09 and r10, equal in every window), 19 seeds (0, 2 to 19) together checked 182 of the 228 windows with 0 violations (`runs/r07_drc_cover.csv`); 46 windows, mostly over the SRAM macros where few wires run, were never drawn. On the 1.1 GDS, 16 seeds (0, 2 to 13, 21 to 23) drew 181 windows with 0 violations; with 3 windows that the ECO left unchanged and that were checked on the 1.0 GDS, 184 of 228 are checked, and 44 are not, 15 of them changed by the ECO (`runs/r10_eco_drc_cover.csv`, `runs/r10_eco_changed_windows.csv`). Full cover by seeds alone would take several hundred runs of about 14 minutes each.
+DRC is sampled by sign-off, and the rest of the die is checked by an own check, not by sign-off. Sign-off's DRC checks 46 of the die's 228 windows of 10 um per run, drawn at random with more weight on windows that hold more wires, and `--seed` draws others. On the 1.0 GDS (runs r07, r09 and r10, equal in every window), 54 (0, 2 to 46, 50 to 57) seeds together drew 207 of the 228 windows, every run with 0 violations (`runs/r11_drc_cover_1.0.csv`). On the 1.1 GDS, 44 (0, 2 to 43, 45) seeds drew 202 windows with 0 violations, and 4 windows that the ECO left unchanged were drawn on the 1.0 GDS, so 206 are checked by sign-off (`runs/r11_drc_cover_1.1.csv`). The windows that no seed drew hold the fewest wires, most of them over the SRAM macros, and each comes up in about one run in sixty (`runs/r11_drc_draw_rate.txt`), so cover by seeds alone would take about 200 more runs of some 17 minutes on each file. On those windows the own check `tests/drc_uncovered.py` stands in: it cuts each window with a 2 um margin, runs the platform's KLayout deck on it and fails on any marker in a rule other than the 17 that sign-off's runs name as broken by stock blocks too. It found 0 violations in the 46 windows of the 1.0 GDS and the 44 of the 1.1 GDS that the seeds before run r11 had left, which hold the 21 and 22 windows that no seed has drawn, and on 15 windows that sign-off drew it gives the same markers as sign-off, rule by rule (run r11, `runs/r11_drc.rst`). This stays open as a `tool:` item (below).
 
 Other weaknesses: the design review's row E3 (a command offered on `cmd_*` through a core reset, which `IDLE` does not show) is met by a host rule in the specification's Class map section, not by the hardware, and the bench checks the case and the rule. The arguments that mutants 5, 101, 105, 107 and 108 change no port rest on proofs on scratch copies that the repository does not keep (*Care-area rasterizer plan*, Verification).
+
+## Open items
+
+| Item | Reason |
+|---|---|
+| `care_raster:drc` and `care_raster-eco:drc`, cover of the whole die | tool: sign-off's DRC checks a weighted fifth of the die per run, and the windows with the fewest wires come up about once in sixty runs, so its seeds cannot cover the die in reasonable time (run r11). The own check `tests/drc_uncovered.py` stands in on the windows that no seed drew. The row is not in `signoff/pending`, because sign-off's drc check passes and sign-off refuses a row under which nothing fails. |
 
 ## Layout of the repository
 
@@ -85,7 +91,7 @@ Other weaknesses: the design review's row E3 (a command offered on `cmd_*` throu
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the platform setup script |
 | `eco/` | release 1.1: the change as a patch and the ECO scripts |
 | `signoff/` | sign-off configurations of 1.0 and 1.1 and the locked limits |
-| `tests/` | own checks (random-start and four-state simulations, scan shift, Vt mix, floorplan check self-test, withdrawn macro) and their inputs in `tests/cases/` |
+| `tests/` | own checks (random-start and four-state simulations, scan shift, Vt mix, floorplan check self-test, withdrawn macro, DRC of the windows that sign-off's seeds never drew) and their inputs in `tests/cases/` |
 | `doc/` | specification (`plan.rst`, `interface.rst`), floorplan, integration guide, design review |
 | `runs/` | table of runs, run records, layout pictures |
 
@@ -95,7 +101,7 @@ The project needs the installed `signoff` command (sign-off checks), OpenROAD, Y
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff` on the bench with coverage and mutants, `signoff` on the lock, design and bench of the 1.1 configuration (the patched copy of the design), the random-start simulation of every bench run and its self-test, the flow through placement, `signoff --early` on the placed database, the project's own checks and the self-test of the GDS window comparison (`tests/gds_window_diff.py`).
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff` on the bench with coverage and mutants, `signoff` on the lock, design and bench of the 1.1 configuration (the patched copy of the design), the random-start simulation of every bench run and its self-test, the flow through placement, `signoff --early` on the placed database, the project's own checks, and the self-tests of the GDS window comparison (`tests/gds_window_diff.py`) and of the own DRC of undrawn windows (`tests/drc_uncovered.py`).
 
 ```
 make release                # both releases from a clean checkout: build, sign-off, own checks, hand-off sets, model comparison (about three to four hours)
@@ -108,12 +114,13 @@ make eco-netlist            # the 1.1 ECO on the 1.0 final database, to GDS and 
 make views                  # hand-off set of 1.0 in build/handoff/1.0, after make signoff
 make views-eco              # hand-off set of 1.1 in build/handoff/1.1, after make signoff
 make scan-shift             # scan shift simulation of the final netlist
+make drc-uncovered          # own DRC of the windows that no sign-off DRC seed drew, after make release
 ```
 
 Every stage runs at eight threads. The Makefile refuses any other `THREADS`, because placement and routing repeat exactly only at a fixed count and the stage stamps hold the command line. `make views` and `make views-eco` first check that every stage of their database is up to date and stop without building anything if one is not, so a hand-off set always comes from the database that was signed off.
 
 Release 1.1 lives in `eco/`: the change as a patch (`eco/idle_register.patch`) to the RTL, model and testbench, which make applies to a copy in `build/eco/src`, and the ECO's scripts. The patched copy is synthesized with the same script, `eco/find_changes.py` finds the flops whose next-state function changed (netlists compared point by point, random vectors and then z3 proofs), and `eco/patch.tcl` copies those flops' input cones into the 1.0 final database, removes the gates that no longer drive anything, places the new cells with every start cell locked and routes incrementally. Fill, GDS, extraction and the reports then run as for 1.0. `signoff/care_raster_eco.toml` signs it off with a `[frozen]` table and goals on the change's size.
 
-The own checks are the random-start simulation (`tests/random_start.sh`), the scan shift simulation (`tests/scan_shift.sh`), the four-state reset simulation (`tests/four_state.sh`), the Vt mix (`tests/vt_mix.tcl`), the floorplan and scan check (`flow/check_floorplan.tcl`) and the withdrawn-macro test (`tests/withdrawn_macro.sh`, on the synthesized netlist and on every view of the hand-off set). Each has been seen to fail on a bad input by its self-test target. Two tools serve the records: `tests/gds_window_diff.py` names the 10 um windows in which two GDS files differ (self-test `make gds-diff-selftest`, with planted changes and bad inputs), and `tests/drc_cover.py` tabulates the windows that sign-off's DRC runs drew. `eco/report_paths.tcl` and `eco/report_port.tcl` report the ECO's changed flops and one port's shortest paths, and `flow/release_figures.py` sets two sign-off reports side by side for a run record.
+The own checks are the random-start simulation (`tests/random_start.sh`), the scan shift simulation (`tests/scan_shift.sh`), the four-state reset simulation (`tests/four_state.sh`), the Vt mix (`tests/vt_mix.tcl`), the floorplan and scan check (`flow/check_floorplan.tcl`) and the withdrawn-macro test (`tests/withdrawn_macro.sh`, on the synthesized netlist and on every view of the hand-off set). Each has been seen to fail on a bad input by its self-test target. The own DRC of the windows that sign-off's seeds never drew (`tests/drc_uncovered.py`, `make drc-uncovered` after `make release`) has been seen to fail on a planted narrow wire and on bad inputs by `make drc-uncovered-selftest`, which CI runs. Three tools serve the records: `tests/gds_window_diff.py` names the 10 um windows in which two GDS files differ (self-test `make gds-diff-selftest`, with planted changes and bad inputs), `tests/drc_cover.py` tabulates the windows that sign-off's DRC runs drew, and `tests/drc_draw_rate.py` sets each window's draws beside its wires. `eco/report_paths.tcl` and `eco/report_port.tcl` report the ECO's changed flops and one port's shortest paths, and `flow/release_figures.py` sets two sign-off reports side by side for a run record.
 
 `build/` is scratch space and can be a link to a cache folder. Every stage writes its database under `build/care_raster/` (1.0) or `build/care_raster_eco/` (1.1) and reruns only when its inputs change in content.

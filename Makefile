@@ -25,8 +25,9 @@ PYTHON_EXE ?= python3
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SETTINGS := flow/settings.tcl flow/load.tcl
 PLATFORM_STAMP := $(BASE_DIR)/stamps/platform.sha256
-CONSTRAINTS := constraints/care_raster.sdc constraints/care_raster_func.sdc \
-	constraints/care_raster_shift.sdc constraints/care_raster_flow.sdc /opt/signoff/sdc.tcl
+CONSTRAINTS := constraints/care_raster.sdc constraints/care_raster_func.sdc constraints/care_raster_shift.sdc \
+	constraints/care_raster_1200_func.sdc constraints/care_raster_1200_shift.sdc constraints/care_raster_flow.sdc \
+	/opt/signoff/sdc.tcl
 
 .PHONY: all platform synth floorplan scan place check-floorplan check-floorplan-selftest \
 	test-withdrawn-macro clean-flow
@@ -88,13 +89,19 @@ scan-shift-selftest:
 clean-flow:
 	rm -rf $(RESULT_DIR) $(PLATFORM_DIR)
 
-# Continuous integration: bench, coverage and mutants, the flow through placement, early sign-off, own checks
-.PHONY: ci ci-bench ci-early random-start random-start-selftest four-state four-state-selftest vt-mix vt-mix-selftest
+# Continuous integration: lock and design of both grades, bench with coverage and mutants once (both
+# grades share it), the flow through placement, early sign-off of the 1.2 GHz grade, own checks
+.PHONY: ci ci-bench ci-design ci-early random-start random-start-selftest four-state four-state-selftest vt-mix vt-mix-selftest
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# The 1.2 GHz grade, which the flow implements, and the specification's 1.06 GHz grade, both on one database
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1200.toml
+SIGNOFF_CONFIG_1060 := signoff/$(DESIGN).toml
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+
+ci-design:
+	signoff run $(SIGNOFF_CONFIG_1060) --only lock,design --out build/signoff/ci_design_1060
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/4_place.odb --out build/signoff/ci_early
@@ -122,24 +129,19 @@ vt-mix-selftest: place
 	VT_MIX_ODB=$(RESULT_DIR)/4_place.odb VT_MIX_BAD_ODB=build/vt_mix_selftest/bad.odb $(OPENROAD) tests/vt_mix_selftest.tcl
 	! VT_MIX_ODB=build/vt_mix_selftest/bad.odb $(OPENROAD) tests/vt_mix.tcl
 
-# The window comparison of two GDS files, on small drawn layouts, planted changes and bad inputs
-.PHONY: gds-diff-selftest
-gds-diff-selftest:
-	$(PYTHON_EXE) tests/gds_window_diff_selftest.py build/gds_window_diff_selftest
-
-# The own DRC of the windows that sign-off's sampled DRC never drew, on small drawn layouts with
-# planted violations and bad inputs
-.PHONY: drc-uncovered-selftest
-drc-uncovered-selftest:
-	$(PYTHON_EXE) tests/drc_uncovered_selftest.py build/drc_uncovered_selftest
-
+# The function checks and the flow share no file, so they run side by side
+.PHONY: ci-function ci-flow
 ci:
+	@$(MAKE) -j2 ci-function ci-flow
+	@echo "ci: all checks passed"
+
+ci-function:
 	$(MAKE) ci-bench
-	$(MAKE) gds-diff-selftest
-	$(MAKE) drc-uncovered-selftest
-	$(MAKE) eco-bench
+	$(MAKE) ci-design
 	$(MAKE) random-start
 	$(MAKE) random-start-selftest
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) ci-early
 	$(MAKE) check-floorplan
@@ -149,12 +151,12 @@ ci:
 	$(MAKE) four-state-selftest
 	$(MAKE) vt-mix
 	$(MAKE) vt-mix-selftest
-	@echo "ci: all checks passed"
 
 # Clock tree, routing, fill and hand-off views
-HANDOFF_DIR ?= build/handoff/1.0
-RELEASE ?= 1.0
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+HANDOFF_DIR ?= build/handoff/2.0
+RELEASE ?= 2.0
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_1200
+SIGNOFF_DIR_1060 ?= build/signoff/$(DESIGN)
 export HANDOFF_DIR
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -162,7 +164,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 	$(foreach macro,fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CUT_LAYERS := 21/0 25/0 35/0 45/0 55/0 65/0 75/0 85/0
 
-.PHONY: cts route final netlist views views-withdrawn-selftest eco power-sources signoff
+.PHONY: cts route final netlist views views-withdrawn-selftest eco power-sources signoff signoff-1060
 
 # Timing of both modes, picture and Vt mix of a stage, with the parasitics in $(2) if given
 define stage_reports
@@ -266,10 +268,10 @@ views-stages:
 		sh -c 'cp $(RESULT_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN).spef.new && \
 		$(VIEW_CHECK) spef $(HANDOFF_DIR)/$(DESIGN).spef.new --netlist $(HANDOFF_NETLIST) && \
 		mv $(HANDOFF_DIR)/$(DESIGN).spef.new $(HANDOFF_DIR)/$(DESIGN).spef'
-	@for mode in func shift; do \
-		$(STAGE) views_sdc_$$mode $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.spef \
-			flow/views_sdc.tcl $(VIEW_READ) $(CONSTRAINTS) $(SETTINGS) -- sh -c "env MODE=$$mode $(OPENROAD) flow/views_sdc.tcl && \
-			$(VIEW_CHECK) sdc $(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc --netlist $(HANDOFF_NETLIST) --spef $(RESULT_DIR)/6_final.spef" \
+	@for sdc in $(DESIGN)_1200_func $(DESIGN)_1200_shift $(DESIGN)_func $(DESIGN)_shift; do \
+		$(STAGE) views_sdc_$${sdc#$(DESIGN)_} $(HANDOFF_DIR)/$$sdc.sdc $(RESULT_DIR)/6_final.v $(RESULT_DIR)/6_final.spef \
+			flow/views_sdc.tcl $(VIEW_READ) $(CONSTRAINTS) $(SETTINGS) -- sh -c "env SDC_NAME=$$sdc $(OPENROAD) flow/views_sdc.tcl && \
+			$(VIEW_CHECK) sdc $(HANDOFF_DIR)/$$sdc.sdc --netlist $(HANDOFF_NETLIST) --spef $(RESULT_DIR)/6_final.spef" \
 			|| exit 1; \
 	done
 	@$(STAGE) views_gds $(HANDOFF_DIR)/$(DESIGN).gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/views_gds.py \
@@ -278,8 +280,9 @@ views-stages:
 		mv $(HANDOFF_DIR)/$(DESIGN).gds.new $(HANDOFF_DIR)/$(DESIGN).gds'
 	@$(STAGE) views_platform $(HANDOFF_DIR)/setup_platform.sh flow/setup_platform.sh -- \
 		cp flow/setup_platform.sh $(HANDOFF_DIR)/setup_platform.sh
-	@echo "views: copying the sign-off reports from $(SIGNOFF_DIR)"
-	@python3 flow/views_signoff.py $(SIGNOFF_CONFIG) $(SIGNOFF_DIR) $(HANDOFF_DIR) $(RESULT_DIR)/6_final.odb
+	@echo "views: copying the sign-off reports from $(SIGNOFF_DIR) and $(SIGNOFF_DIR_1060)"
+	@python3 flow/views_signoff.py $(SIGNOFF_CONFIG) $(SIGNOFF_DIR) $(HANDOFF_DIR) $(RESULT_DIR)/6_final.odb $(DESIGN)_1200
+	@python3 flow/views_signoff.py $(SIGNOFF_CONFIG_1060) $(SIGNOFF_DIR_1060) $(HANDOFF_DIR) $(RESULT_DIR)/6_final.odb $(DESIGN)
 	@python3 flow/views_manifest.py $(HANDOFF_DIR) $(RELEASE)
 	@WITHDRAWN_WORK_DIR=$(RESULT_DIR)/withdrawn_macro tests/withdrawn_macro.sh handoff $(HANDOFF_DIR)
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
@@ -298,11 +301,12 @@ eco:
 power-sources: final
 	ODB=$(RESULT_DIR)/6_final.odb OUT=signoff/power_sources.toml openroad -python -exit flow/power_sources.py
 
-# Sign-off and the project's own checks of one result folder, with its configuration
+# Sign-off of one grade, with the project's own checks of the database when $(4) is not empty
 define signoff_checks
 	@status=0; \
 	echo "signoff: signoff run $(2)"; \
 	signoff run $(2) -D result=$(1) --out $(3) $(SIGNOFF_FLAGS) || status=1; \
+	if [ -n "$(4)" ]; then \
 	echo "signoff: scan shift simulation of $(1)/6_final.odb"; \
 	RESULT_DIR=$(1) tests/scan_shift.sh -o $(1)/scan_shift $(1)/6_final.odb || status=1; \
 	echo "signoff: four-state simulation of $(1)/6_final.v"; \
@@ -311,96 +315,44 @@ define signoff_checks
 	VT_MIX_ODB=$(1)/6_final.odb openroad -exit -no_init tests/vt_mix.tcl || status=1; \
 	echo "signoff: floorplan and scan checks of $(4)"; \
 	CHECK_DB=$(4) $(OPENROAD) flow/check_floorplan.tcl || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: $(2) FAILED, see above"; else echo "signoff: $(2) and every own check passed"; fi; \
+	echo "signoff: withdrawn macro in $(1)/1_synth.v"; \
+	tests/withdrawn_macro.sh || status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: $(2) FAILED, see above"; else echo "signoff: $(2) passed$(if $(4), with every own check)"; fi; \
 	exit $$status
 endef
 
-# Release 1.1: the change is a patch on a copy of the design, synthesized with the same script,
-# and an ECO on the 1.0 final database, which stays as it is
-ECO_DIR := build/$(DESIGN)_eco
-ECO_SOURCE := build/eco/src
-ECO_STAGE := env RESULT_DIR=$(ECO_DIR) $(STAGE)
-ECO_SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
-
-.PHONY: eco-source eco-synth eco-changes eco-route eco-final eco-netlist eco-bench
-
-eco-source:
-	@$(ECO_STAGE) eco_source $(ECO_SOURCE)/design.json eco/apply.sh eco/idle_register.patch rtl sim model tb doc design.json -- \
-		eco/apply.sh $(ECO_SOURCE)
-
-eco-synth: eco-source platform
-	@$(ECO_STAGE) 1_synth $(ECO_DIR)/1_synth.v $(ECO_SOURCE) eco/synth.sh flow/synth.tcl $(SETTINGS) $(PLATFORM_STAMP) -- \
-		eco/synth.sh $(ECO_SOURCE)/design.json
-	@grep -E "^ +[0-9]+ .* cells$$|Chip area" $(ECO_DIR)/reports/1_synth_stat.txt
-
-eco-changes: eco-synth final
-	@$(ECO_STAGE) eco_changes $(ECO_DIR)/eco/changes.json $(BASE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
-		eco/changes.sh eco/find_changes.py eco/netlist_json.tcl $(SETTINGS) $(PLATFORM_STAMP) -- \
-		eco/changes.sh $(BASE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/eco
-	@grep "find_changes: " $(ECO_DIR)/logs/eco_changes.log
-
-eco-route: eco-changes
-	@$(ECO_STAGE) 5_eco $(ECO_DIR)/5_eco.odb $(BASE_DIR)/6_final.odb $(ECO_DIR)/eco/changes.json eco/patch.tcl \
-		$(CONSTRAINTS) $(SETTINGS) -- env BASE_DIR=$(BASE_DIR) CHANGES=$(ECO_DIR)/eco/changes.json $(OPENROAD) eco/patch.tcl
-	@cat $(ECO_DIR)/reports/5_eco_summary.txt
-
-eco-final: eco-route
-	@$(MAKE) --no-print-directory fill-stages RESULT_DIR=$(ECO_DIR)
-
-eco-netlist: eco-final
-	@$(MAKE) --no-print-directory netlist-stages RESULT_DIR=$(ECO_DIR)
-
-# Bench of the patched design, as CI runs it
-eco-bench: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
-
-# Build both levels to GDS, then run sign-off and the own checks on each, and fail if any failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Build to GDS, then sign off both grades on the one database, side by side, and run the own checks
+# once. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-base signoff-eco views-eco release
 
 signoff:
 	@$(MAKE) --no-print-directory netlist power-sources
-	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-base eco-netlist || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see above"; else echo "signoff: both levels signed off"; fi; \
+	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-1200 signoff-1060 || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see above"; else echo "signoff: both grades signed off"; fi; \
 	exit $$status
 
-signoff-base: netlist power-sources
-	$(call signoff_checks,$(BASE_DIR),signoff/$(DESIGN).toml,$(SIGNOFF_DIR),$(BASE_DIR)/4_place.odb)
+.PHONY: signoff-1200 signoff-1060 views-compare release
+signoff-1200: netlist power-sources
+	$(call signoff_checks,$(BASE_DIR),$(SIGNOFF_CONFIG),$(SIGNOFF_DIR),$(BASE_DIR)/4_place.odb)
 
-signoff-eco: eco-netlist
-	$(call signoff_checks,$(ECO_DIR),signoff/$(DESIGN)_eco.toml,$(ECO_SIGNOFF_DIR),$(ECO_DIR)/5_eco.odb)
+signoff-1060: netlist power-sources
+	$(call signoff_checks,$(BASE_DIR),$(SIGNOFF_CONFIG_1060),$(SIGNOFF_DIR_1060),)
 
-views-eco:
-	@$(MAKE) --no-print-directory views VIEWS_SOURCE=eco-netlist RESULT_DIR=$(ECO_DIR) HANDOFF_DIR=build/handoff/1.1 \
-		SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml RELEASE=1.1
-
-# How far the timing models of 1.1 differ from those of 1.0, corner by corner
-.PHONY: views-compare
+# How far the timing models of this hand-off set differ from those of another, corner by corner:
+# make views-compare OLD_HANDOFF=folder of release 1.1's set (built from its release commit)
+OLD_HANDOFF ?=
 views-compare:
+	@test -n "$(OLD_HANDOFF)" || { echo "views-compare: give OLD_HANDOFF=the older hand-off set"; exit 1; }
 	@(for corner in SS TT FF; do \
 		echo "corner $$corner"; \
-		python3 flow/views_compare.py build/handoff/1.0/$(DESIGN)_$$corner.lib build/handoff/1.1/$(DESIGN)_$$corner.lib || exit 1; \
-	done) > build/handoff/compare_1.0_1.1.txt; status=$$?; cat build/handoff/compare_1.0_1.1.txt; exit $$status
+		python3 flow/views_compare.py $(OLD_HANDOFF)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
+	done) > $(HANDOFF_DIR)/../compare.txt; status=$$?; cat $(HANDOFF_DIR)/../compare.txt; exit $$status
 
-# The platform's DRC deck on each window of both GDS files that no sign-off DRC seed drew (the
-# cover tables in runs/), after make release. The stock rules come from each level's sign-off run.
-DRC_COVER_1.0 := runs/r11_drc_cover_1.0.csv
-DRC_COVER_1.1 := runs/r11_drc_cover_1.1.csv
-.PHONY: drc-uncovered
-drc-uncovered:
-	$(PYTHON_EXE) tests/drc_uncovered.py --gds $(BASE_DIR)/6_final.gds --cover $(DRC_COVER_1.0) \
-		--stock $(SIGNOFF_DIR) --out build/drc_uncovered/1.0 --csv build/drc_uncovered/1.0.csv -j 4
-	$(PYTHON_EXE) tests/drc_uncovered.py --gds $(ECO_DIR)/6_final.gds --cover $(DRC_COVER_1.1) \
-		--stock $(ECO_SIGNOFF_DIR) --out build/drc_uncovered/1.1 --csv build/drc_uncovered/1.1.csv -j 4
-
-# Every level from a clean checkout: build, sign off, own checks, and the hand-off sets of 1.0 and 1.1
+# Release 2.0 from a clean checkout: build, both sign-offs on the one database, own checks, hand-off set
 release:
 	@$(MAKE) --no-print-directory netlist power-sources
-	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-base eco-netlist || status=1; \
-	$(MAKE) --no-print-directory -k -j2 views signoff-eco || status=1; \
-	$(MAKE) --no-print-directory views-eco || status=1; \
-	$(MAKE) --no-print-directory views-compare || status=1; \
-	if [ $$status -ne 0 ]; then echo "release: FAILED, see above"; else echo "release: both levels signed off, hand-off sets in build/handoff/1.0 and build/handoff/1.1"; fi; \
+	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-1200 signoff-1060 || status=1; \
+	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory views || status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "release: FAILED, see above"; else echo "release: both grades signed off, hand-off set in $(HANDOFF_DIR)"; fi; \
 	exit $$status

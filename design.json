@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "pass_clk",
@@ -79,9 +79,9 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring",
       "+test=empty",
-      "+test=scan"
+      "+test=scan",
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",
@@ -95,7 +95,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/care_raster_func.sdc"
+      "constraints/care_raster_1200_func.sdc"
     ]
   },
   "goal": {

@@ -1,8 +1,12 @@
 # Care-area rasterizer constraints
 
-# The mode file sets sdc_mode to func, shift or flow before it sources this one
+# The mode file sets sdc_mode to func, shift or flow, and sdc_core_period to the core period of
+# its speed grade in ps, before it sources this one. The grades share everything but that period.
 if {![info exists sdc_mode] || $sdc_mode ni {func shift flow}} {
     error "care_raster.sdc: set sdc_mode to func, shift or flow first"
+}
+if {![info exists sdc_core_period] || $sdc_core_period ni {943 833}} {
+    error "care_raster.sdc: set sdc_core_period to 943 (1.06 GHz grade) or 833 (1.2 GHz grade) first"
 }
 
 # Return the cells that match the patterns, and stop on a pattern that matches none
@@ -42,7 +46,7 @@ if {$sdc_mode eq "shift"} {
     set pass_period 10000
     set ring_period 10000
 } else {
-    set core_period 943
+    set core_period $sdc_core_period
     set pass_period 1000
     set ring_period 10000
 }
@@ -167,9 +171,10 @@ if {$sdc_mode eq "func"} {
 }
 
 # Crossings between the clocks
-# Bound every crossing to one core period, so the data settles a core cycle before the
-# synchronized request that qualifies it, which takes at least two cycles of the receiving clock.
-set crossing_bound 943
+# Bound every crossing to one core period of the grade, in shift mode too, so the data settles a
+# core cycle before the synchronized request that qualifies it, which takes at least two cycles of
+# the receiving clock.
+set crossing_bound $sdc_core_period
 
 # Resets are asynchronous at their pins, and each enters its own domain's reset synchronizer.
 foreach {port outside period} [list core_rst_n $core_outside $core_period \

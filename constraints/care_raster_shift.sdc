@@ -1,4 +1,5 @@
-# Care-area rasterizer, scan shift mode
+# Care-area rasterizer, shift mode, 1.06 GHz grade
 
 set sdc_mode shift
+set sdc_core_period 943
 source [file join [file dirname [info script]] care_raster.sdc]

@@ -505,8 +505,9 @@ All registers are 32 bits. An address that is not listed reads as zero and
 ignores writes, and the frame still comes back done. The column Release gives
 the releases in which a row applies. Release 1.1 differs from 1.0 only in the
 value of ``ID`` and in ``IDLE``, which 1.0 does not have: in 1.0 address 0x12
-is not listed, so it reads as zero and ignores writes. Read ``ID`` to tell
-the releases apart.
+is not listed, so it reads as zero and ignores writes. Release 2.0, the
+1.2 GHz grade, has the registers of 1.1 and differs from it only in the value
+of ``ID``. Read ``ID`` to tell the releases apart.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +529,13 @@ the releases apart.
      - ``ID``
      - RO
      - 0x43520002
-     - from 1.1
+     - 1.1
+     - block identification
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x43520003
+     - from 2.0
      - block identification
    * - 0x01
      - ``CLASS_MAP_LO``

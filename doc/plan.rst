@@ -489,10 +489,9 @@ Mutants that no port can see
 
 Five mutants that survived the 1.0 bench change no port in any run, the last
 one while ``scan_en`` is low. No test can catch them, so you can leave them as
-survivors when the mutant check lists them. The reasons below were also
-checked by formal proofs of each module against its mutant, on scratch copies
-that the repository does not keep. The numbers are those of the mutant
-check with the default seed, except 107, which is drawn with seed 2.
+survivors when the mutant check lists them. The reasons below are written
+arguments. The numbers are those of the mutant check on the 1.0 RTL with the
+default seed, except 107, which is drawn with seed 2.
 
 .. list-table::
    :header-rows: 1
@@ -527,11 +526,10 @@ check with the default seed, except 107, which is drawn with seed 2.
        read, so the extra reads reach no register. A read changes no word of
        the buffer model, and a read beside a write returns the old word.
 
-The proofs for 101, 105 and 107 rest on two facts of the surrounding logic.
-A fetch comes back exactly two cycles after its grant unless a core reset
-comes between, which a separate proof of the arbiter and the node store
-shows. The walker starts only a context with no fetch in flight, which a
-monitor on a scratch build saw hold in all twelve bench runs.
+The arguments for 101, 105 and 107 rest on two facts of the surrounding
+logic. A fetch comes back exactly two cycles after its grant unless a core
+reset comes between (Node fetch loop), and the walker starts only a context
+with no fetch in flight.
 
 With ``scan_en`` high every clock gate is open, so the mask output's row
 register loads in every cycle and mutant 108 can put a stale word of buffer 1

@@ -359,38 +359,9 @@ if {$clock_pin_count > 0} {
 
 set setup_target_ps 5.0
 
-# Clock a gate later where its enable misses setup. The gate stands ahead of its own branch of the
-# tree, so its clock arrives early, and resizing the enable logic did not hold once the nets were
-# routed again. Each BUFx4 ahead of the gate's clock pin gives about 20 ps at SS, and the gate's
-# flops take the same delay, which the report after the changes checks.
-set gate_delay_cell BUFx4_ASAP7_75t_L
-set gate_delay_ps 20.0
-set gate_delay_count 0
-set gate_lines {}
-set dbu [$block getDbUnitsPerMicron]
-dict for {pin slack} $setup_slack {
-    if {![regexp {^(.*)/ENA$} $pin -> gate_name]} {
-        continue
-    }
-    if {![string match ICG* [get_property [get_cells $gate_name] ref_name]]} {
-        continue
-    }
-    set count [expr {min(3, int(ceil(($setup_target_ps - $slack) / $gate_delay_ps)))}]
-    lassign [[db_term $gate_name/CLK] getAvgXY] found x y
-    for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $gate_delay_cell -load_pins [get_pins $gate_name/CLK] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name eco_gate_delay_$gate_delay_count -net_name eco_gate_delay_net_$gate_delay_count
-        incr gate_delay_count
-    }
-    lappend gate_lines [format "  %s/CLK %d buffers, enable %.1f ps before" $gate_name $count $slack]
-    dict unset setup_slack $pin
-}
-if {[llength $gate_lines] > 0} {
-    lappend changes_text "insert_buffer ahead of [llength $gate_lines] clock gates: $gate_delay_count $gate_delay_cell cells (eco_gate_delay_*)"
-    lappend changes_text {*}$gate_lines
-    puts [join [lrange $changes_text end-[llength $gate_lines] end] "\n"]
-}
+# No clock is delayed here: a clock gate whose enable misses setup is repaired on its enable logic
+# like any other endpoint, and its cause belongs in the RTL (Care-area rasterizer plan, Worst setup
+# paths).
 
 # Repair setup on the cells that lead to the named endpoints alone. Moves that reconnect
 # loads are left out, since the loads outside the fan-in are held (ODB-0370).

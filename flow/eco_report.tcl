@@ -21,7 +21,7 @@ foreach lib [concat [liberty_files $corner $repair_vts] [macro_liberty_files $co
 }
 read_stage $result_dir/$stage.odb
 set ::clock_tree_built 1
-read_sdc constraints/care_raster_$mode.sdc
+read_sdc constraints/${grade_sdc_prefix}_$mode.sdc
 read_spef $result_dir/$stage.spef
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {

@@ -58,14 +58,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the starting utilization
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap_up [expr {$core_height * $aspect_ratio}] $site_width]
+# Take the core of the outline fixed at RTL freeze of release 1.0, which later releases keep so that
+# their abstract is a drop-in. The starting utilization of 53% sized it from the 1.0 netlist.
+lassign $core_size_um core_width core_height
+set core_area [expr {$core_width * $core_height}]
 puts "floorplan: standard cells     [format %9.1f $cell_area] um2"
 puts "floorplan: scan swap growth   [format %9.1f $scan_growth] um2 ($flop_count flops)"
 puts "floorplan: macros             [format %9.1f $macro_area] um2"
-puts "floorplan: core area          [format %9.1f $core_area] um2 at [expr {$target_utilization * 100}]% utilization"
+puts "floorplan: core area          [format %9.1f $core_area] um2"
 puts "floorplan: core               [format %.3f $core_width] x [format %.3f $core_height] um (aspect [format %.4f [expr {$core_width / $core_height}]])"
 puts "floorplan: utilization        [format %.2f [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]%"
 

@@ -16,7 +16,7 @@ read_db $::env(ODB)
 foreach lib [concat [liberty_files SS $repair_vts] [macro_liberty_files SS]] {
     read_liberty $lib
 }
-read_sdc constraints/care_raster_func.sdc
+read_sdc constraints/${grade_sdc_prefix}_func.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -56,7 +56,7 @@ dict for {layer value} $ohms {
 # The placed database has no clock tree, so the timer's own figure for a macro clock pin is far too low
 set clock_pj 1.345
 set leakage_mw 0.129
-set clock_transitions [expr {2.0 / 0.943e-9}]
+set clock_transitions [expr {2.0 / ($clock_period_ps * 1e-12)}]
 set macro_power {fakeram7_256x34 {1 2.0} fakeregfile_64x64 {2 2.0} fakeram7_64x28 {1 1.0}}
 set scene [sta::cmd_scene]
 set macro_total 0.0

@@ -11,7 +11,7 @@ read_platform_lefs
 read_corners
 read_stage $result_dir/$stage.odb
 set ::clock_tree_built 1
-read_sdc constraints/care_raster_$mode.sdc
+read_sdc constraints/${grade_sdc_prefix}_$mode.sdc
 set_layer_parasitics
 
 # Take the extracted parasitics of a routed stage at both corners, else estimate them from placement

@@ -8,7 +8,7 @@ set mode $::env(MODE)
 read_platform_lefs
 read_corners
 read_stage $result_dir/4_place.odb
-read_sdc constraints/care_raster_$mode.sdc
+read_sdc constraints/${grade_sdc_prefix}_$mode.sdc
 set_layer_parasitics
 estimate_parasitics -placement
 

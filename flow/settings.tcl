@@ -52,8 +52,12 @@ proc macro_liberty_files {{corner SS}} {
     return $files
 }
 
+# Speed grade that the flow implements: the core period, and the sign-off constraints of each mode
+# by which the stages report and repair (the other grade's are constraints/care_raster_MODE.sdc)
+set clock_period_ps 833
+set grade_sdc_prefix care_raster_1200
+
 # Synthesis
-set clock_period_ps 943
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*}
 set abc_driver_cell BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
@@ -61,6 +65,7 @@ set abc_load_ff 3.898
 # Floorplan
 set target_utilization 0.53
 set aspect_ratio 1.6
+set core_size_um {183.168 114.480}
 set die_margin_um 1.08
 set macro_halo_um 1.0
 set tap_cell TAPCELL_ASAP7_75t_L

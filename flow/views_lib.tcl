@@ -17,12 +17,12 @@ read_verilog $result_dir/6_final.v
 link_design $design_name
 read_spef $result_dir/6_final.spef
 
-# Read the functional constraints without the port drivers, which write_timing_model would count
+# Read the functional constraints of the grade that the flow implements, without the port drivers, which write_timing_model would count
 # into every arc. The integrating level gives its own drivers.
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/${design_name}_func.sdc
+read_sdc constraints/${grade_sdc_prefix}_func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 

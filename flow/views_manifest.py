@@ -18,10 +18,13 @@ STAGES = [
     ("care_raster.v", "6_final_netlist, copied by views_netlist"),
     ("care_raster_pg.v", "6_final_netlist, copied by views_netlist"),
     ("care_raster.spef", "6_final_spef, copied and read back by views_spef"),
-    ("care_raster_func.sdc", "views_sdc_func"),
-    ("care_raster_shift.sdc", "views_sdc_shift"),
+    ("care_raster_func.sdc", "views_sdc_func, 1.06 GHz grade"),
+    ("care_raster_shift.sdc", "views_sdc_shift, 1.06 GHz grade"),
+    ("care_raster_1200_func.sdc", "views_sdc_1200_func, 1.2 GHz grade"),
+    ("care_raster_1200_shift.sdc", "views_sdc_1200_shift, 1.2 GHz grade"),
     ("setup_platform.sh", "flow/setup_platform.sh of the repository, copied by views_platform"),
-    ("signoff/*", "signoff run, copied by views_signoff"),
+    ("signoff/care_raster_1200/*", "signoff run of care_raster_1200, copied by views_signoff"),
+    ("signoff/care_raster/*", "signoff run of care_raster, copied by views_signoff"),
 ]
 REQUIRED = [pattern for pattern, _ in STAGES]
 
@@ -31,6 +34,9 @@ care_raster.spef is the only extraction. It stands for SS, TT and FF alike, and 
 or maximum RC corner exists.
 Liberty: one timing model per corner, each written in its own timer session. The SRAM
 macros have typical views only, so every arc through them is an estimate at every corner.
+Grades: one database serves both speed grades. The SDC files care_raster_1200_*.sdc hold the
+1.2 GHz grade (core period 833 ps), care_raster_*.sdc the 1.06 GHz grade (943 ps); the Liberty
+views are written with the 1.2 GHz grade's functional constraints.
 Units: times in ps and capacitances in fF, as in the kit's Liberty, in the SDC files too.
 Netlists: care_raster.v without supply pins, care_raster_pg.v with VDD and VSS. Both leave
 out taps, fill and decap cells, which the GDS holds.

@@ -4,7 +4,11 @@ source flow/settings.tcl
 source flow/load.tcl
 set_thread_count $thread_count
 
-set mode $::env(MODE)
+# SDC_NAME names one mode of one grade: care_raster_func, care_raster_1200_shift and so on
+set sdc_name $::env(SDC_NAME)
+if {![file exists constraints/$sdc_name.sdc]} {
+    error "views_sdc: no constraints/$sdc_name.sdc"
+}
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 read_platform_lefs
@@ -20,8 +24,8 @@ read_spef $result_dir/6_final.spef
 
 # Read the mode's constraints with propagated clocks, so each port delay takes its reference register
 set ::clock_tree_built 1
-read_sdc constraints/${design_name}_$mode.sdc
+read_sdc constraints/$sdc_name.sdc
 
-set sdc_file $handoff_dir/${design_name}_$mode.sdc
+set sdc_file $handoff_dir/$sdc_name.sdc
 write_sdc -no_timestamp -digits 4 $sdc_file
 puts "views_sdc: wrote $sdc_file"

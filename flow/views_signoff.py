@@ -33,14 +33,16 @@ def copy_folder(source, target, required):
 
 
 def main():
-    config_file, signoff_dir, handoff_dir, database = sys.argv[1:5]
+    if len(sys.argv) != 6:
+        fail("usage: views_signoff.py CONFIG SIGNOFF_DIR HANDOFF_DIR DATABASE SUBFOLDER")
+    config_file, signoff_dir, handoff_dir, database, subfolder = sys.argv[1:6]
     with open(config_file, "rb") as text:
         modes = [mode["name"] for mode in tomllib.load(text).get("mode", [])]
     if not modes:
         fail(f"{config_file} names no mode")
     if not os.path.isdir(signoff_dir):
         fail(f"{signoff_dir} is missing, run make signoff first")
-    target_dir = os.path.join(handoff_dir, "signoff")
+    target_dir = os.path.join(handoff_dir, "signoff", subfolder)
     shutil.rmtree(target_dir, ignore_errors=True)
 
     # Copy the verdict and figures

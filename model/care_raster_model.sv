@@ -27,10 +27,16 @@ package care_raster_model;
   localparam logic [7:0] ADDR_RING_STATUS  = 8'h03;
   localparam logic [7:0] ADDR_STATUS       = 8'h10;
   localparam logic [7:0] ADDR_LOOP_WORST   = 8'h11;
+  localparam logic [7:0] ADDR_IDLE         = 8'h12;
   localparam logic [7:0] ADDR_TILES        = 8'h20;
   localparam logic [7:0] ADDR_FETCHES      = 8'h24;
   localparam logic [7:0] ADDR_HOLD         = 8'h28;
-  localparam logic [31:0] ID_VALUE         = 32'h43520001;
+  localparam logic [31:0] ID_VALUE         = 32'h43520003;
+  localparam logic [31:0] IDLE_AT_REST     = 32'h0000003f;
+
+  // IDLE bits
+  localparam int IDLE_LOAD    = 4;
+  localparam int IDLE_COMMAND = 5;
 
   // Pack a node word
   function automatic logic [33:0] make_node(logic [7:0] states, logic [3:0] region,
@@ -221,6 +227,95 @@ package care_raster_model;
       foreach (pixels[y, x])
         result.rows[y][4*x +: 4] = pixels[y][x];
       return result;
+    endfunction
+  endclass
+
+  // IDLE in each core cycle, formed from the transfers at the ports
+  class idle_model;
+    int  port_lanes [$];
+    int  held [4];
+    int  in_flight [4];
+    bit  last_offered [4];
+    bit  load_held;
+    int  taken_lane;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      port_lanes.delete();
+      foreach (held[lane]) begin
+        held[lane] = 0;
+        in_flight[lane] = 0;
+        last_offered[lane] = 1'b0;
+      end
+      load_held = 1'b0;
+      taken_lane = -1;
+    endfunction
+
+    function logic [31:0] value();
+      logic [31:0] word;
+      word = '0;
+      foreach (in_flight[lane])
+        word[lane] = (in_flight[lane] == 0);
+      word[IDLE_LOAD] = !load_held;
+      word[IDLE_COMMAND] = (port_lanes.size() == 0);
+      return word;
+    endfunction
+
+    // Move from the cycle that an edge ends to the one that it starts
+    // The port signals are those of the ending cycle. A lane's tile stops holding a
+    // context at the first offer of its row 31, but stays in flight until that row
+    // transfers, so the two counts differ while row 31 waits on a stalled port.
+    function string step(bit load_transfer, bit command_ready, bit command_transfer,
+                         logic [1:0] command_lane, logic [3:0] valid, logic [3:0] ready,
+                         logic [3:0] last);
+      string problems;
+      int head;
+      problems = "";
+      taken_lane = -1;
+
+      // Check the ending cycle against the counts
+      if (command_ready && port_lanes.size() == 2)
+        problems = {problems, " cmd_ready high with two commands held;"};
+      foreach (valid[lane])
+        if (valid[lane] && in_flight[lane] == 0)
+          problems = {problems, $sformatf(" lane %0d offers a row with no tile in flight;", lane)};
+
+      // Free a context at the first offer of row 31
+      foreach (valid[lane])
+        if (valid[lane] && last[lane] && !last_offered[lane]) begin
+          last_offered[lane] = 1'b1;
+          held[lane]--;
+        end
+
+      // Hand the head command to its lane
+      if (port_lanes.size() > 0) begin
+        head = port_lanes[0];
+        if (held[head] < 4) begin
+          void'(port_lanes.pop_front());
+          held[head]++;
+          in_flight[head]++;
+          taken_lane = head;
+        end
+      end
+
+      // End the tiles whose row 31 transfers
+      foreach (valid[lane])
+        if (valid[lane] && ready[lane] && last[lane]) begin
+          in_flight[lane]--;
+          last_offered[lane] = 1'b0;
+        end
+
+      // Take the new transfers
+      if (command_transfer) begin
+        if (port_lanes.size() == 2)
+          problems = {problems, " a third command entered the command port;"};
+        port_lanes.push_back(int'(command_lane));
+      end
+      load_held = load_transfer;
+      return problems;
     endfunction
   endclass
 

@@ -106,6 +106,7 @@ module care_raster #(
   logic [11:0] lane_cmd_tile_x;
   logic [11:0] lane_cmd_tile_y;
   logic [3:0]  lane_cmd_free;
+  logic        command_holding;
   logic        flag_command_reserved;
 
   command_port u_command_port (
@@ -121,6 +122,7 @@ module care_raster #(
     .lane_cmd_tile_x       (lane_cmd_tile_x),
     .lane_cmd_tile_y       (lane_cmd_tile_y),
     .lane_cmd_free         (lane_cmd_free),
+    .holding               (command_holding),
     .flag_command_reserved (flag_command_reserved)
   );
 
@@ -185,6 +187,7 @@ module care_raster #(
   logic              loop_clear;
   logic [3:0][2:0]   held_contexts;
   logic [3:0]        tile_done;
+  logic [3:0]        lane_idle;
   logic [3:0]        mask_valid;
   logic [3:0]        mask_ready;
   logic [3:0]        mask_last;
@@ -219,6 +222,7 @@ module care_raster #(
       .loop_clear          (loop_clear),
       .held_contexts       (held_contexts[l]),
       .tile_done           (tile_done[l]),
+      .idle                (lane_idle[l]),
       .mask_valid          (mask_valid[l]),
       .mask_ready          (mask_ready[l]),
       .mask_last           (mask_last[l]),
@@ -306,7 +310,10 @@ module care_raster #(
     .tile_done             (tile_done),
     .held_contexts         (held_contexts),
     .loop_worst            (loop_worst),
-    .loop_clear            (loop_clear)
+    .loop_clear            (loop_clear),
+    .lane_idle             (lane_idle),
+    .load_holding          (write_valid),
+    .command_holding       (command_holding)
   );
 
   // Image bus pass-through

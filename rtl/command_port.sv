@@ -15,6 +15,7 @@ module command_port (
   output logic [11:0] lane_cmd_tile_x,
   output logic [11:0] lane_cmd_tile_y,
   input  logic [3:0]  lane_cmd_free,
+  output logic        holding,
 
   output logic        flag_command_reserved
 );
@@ -35,6 +36,7 @@ module command_port (
 
   assign head_lane = head[1:0];
   assign pop = head_valid & lane_cmd_free[head_lane];
+  assign holding = head_valid;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin

@@ -33,6 +33,7 @@ module lane #(
   input  logic             loop_clear,
   output logic [2:0]       held_contexts,
   output logic             tile_done,
+  output logic             idle,
 
   output logic             mask_valid,
   input  logic             mask_ready,
@@ -173,6 +174,8 @@ module lane #(
 
   // Keep the tile origins until the last row leaves the reader
   logic [23:0] origin;
+  logic        origin_empty;
+  logic        output_holding;
 
   origin_fifo u_origin_fifo (
     .clk         (clk),
@@ -182,7 +185,8 @@ module lane #(
     .push_origin ({cmd_tile_y, cmd_tile_x}),
     .pop         (row_valid & accept & row_last),
     .head        (origin),
-    .room        (cmd_free)
+    .room        (cmd_free),
+    .empty       (origin_empty)
   );
 
   // Drive the mask port
@@ -200,7 +204,11 @@ module lane #(
     .mask_last   (mask_last),
     .mask_origin (mask_origin),
     .mask_data   (mask_data),
-    .tile_done   (tile_done)
+    .tile_done   (tile_done),
+    .holding     (output_holding)
   );
+
+  // A tile is in flight from its command until row 31 is transferred
+  assign idle = origin_empty & ~output_holding;
 
 endmodule

@@ -16,7 +16,8 @@ module mask_output (
   output logic         mask_last,
   output logic [23:0]  mask_origin,
   output logic [127:0] mask_data,
-  output logic         tile_done
+  output logic         tile_done,
+  output logic         holding
 );
 
   logic shown;
@@ -46,6 +47,7 @@ module mask_output (
 
   assign mask_valid = shown & ~rst;
   assign tile_done = taken & mask_last;
+  assign holding = full & ~taken;
 
   // Hold the row on the port
   logic row_clk;

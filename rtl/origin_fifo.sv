@@ -9,7 +9,8 @@ module origin_fifo (
   input  logic [23:0] push_origin,
   input  logic        pop,
   output logic [23:0] head,
-  output logic        room
+  output logic        room,
+  output logic        empty
 );
 
   logic [1:0]  write_pointer;
@@ -38,6 +39,7 @@ module origin_fifo (
   end
 
   assign head = entry[read_pointer];
+  assign empty = count == 3'd0;
 
   // Count the tiles whose last row has not reached the output stage
   logic [2:0] count_next;

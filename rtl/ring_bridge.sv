@@ -29,6 +29,9 @@ module ring_bridge (
   input  logic [3:0]      tile_done,
   input  logic [3:0][2:0] held_contexts,
   input  logic [3:0][7:0] loop_worst,
+  input  logic [3:0]      lane_idle,
+  input  logic            load_holding,
+  input  logic            command_holding,
   output logic            loop_clear
 );
 
@@ -350,6 +353,7 @@ module ring_bridge (
     case (frame_address)
       8'h10: read_value = {26'd0, status};
       8'h11: read_value = {24'd0, worst};
+      8'h12: read_value = {26'd0, ~command_holding, ~load_holding, lane_idle};
       8'h20: read_value = tiles[0];
       8'h21: read_value = tiles[1];
       8'h22: read_value = tiles[2];

@@ -1,3 +1,4 @@
+# Release 2.0 at the specification's 1.06 GHz: the same database as signoff/care_raster_1200.toml
 include = ["signoff/care_raster.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 

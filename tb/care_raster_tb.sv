@@ -189,6 +189,7 @@ module care_raster_tb;
   longint core_release_negedge = 0;
   bit load_taken = 1'b0;
   bit command_taken = 1'b0;
+  bit command_hold = 1'b0;  // the host withdraws and holds back its offer
 
   initial
     foreach (uncertain_node[i])
@@ -342,8 +343,11 @@ module care_raster_tb;
       cmd_valid = 1'b0;
       command_taken = 1'b0;
     end
+    if (command_hold && cmd_valid)
+      cmd_valid = 1'b0;
     if (!cmd_valid) begin
-      if (command_queue.size() > 0 && $urandom_range(99) >= command_gap_percent) begin
+      if (!command_hold && command_queue.size() > 0 &&
+          $urandom_range(99) >= command_gap_percent) begin
         cmd_valid = 1'b1;
         cmd_data = command_queue[0].data;
       end else begin
@@ -1700,7 +1704,7 @@ module care_raster_tb;
     logic [47:0] frame;
     logic [47:0] reply;
     bit returned;
-    logic [7:0] unknown [$] = '{8'h04, 8'h0f, 8'h12, 8'h1f, 8'h2c, 8'h2f, 8'h30, 8'h80, 8'hff};
+    logic [7:0] unknown [$] = '{8'h04, 8'h0f, 8'h13, 8'h1f, 8'h2c, 8'h2f, 8'h30, 8'h80, 8'hff};
 
     trees = new(0, 1800);
     for (int k = 0; k < 4; k++)
@@ -1732,6 +1736,8 @@ module care_raster_tb;
       ring_write(unknown[k], {$urandom});
       ring_expect(unknown[k], 32'd0, "unknown address");
     end
+    ring_write(ADDR_IDLE, {$urandom});
+    idle_expect(IDLE_AT_REST, "IDLE after a write");
 
     // Class map: every entry through a tile of each class
     note("class map entries");
@@ -1966,6 +1972,8 @@ module care_raster_tb;
     check_counters("after reload");
   endtask
 
+  `include "idle_test.svh"
+
   // ---------------------------------------------------------------------------
   // Run selection, watchdog and verdict
 
@@ -2000,6 +2008,10 @@ module care_raster_tb;
       "ring": test_ring();
       "empty": test_empty();
       "scan": test_scan();
+      "idle": begin
+        test_ring();
+        test_idle();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d rows and %0d tiles checked, %0d tiles lost to resets, %0d pass words",

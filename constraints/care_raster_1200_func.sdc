@@ -1,0 +1,5 @@
+# Care-area rasterizer, functional mode, 1.2 GHz grade
+
+set sdc_mode func
+set sdc_core_period 833
+source [file join [file dirname [info script]] care_raster.sdc]

@@ -140,6 +140,7 @@ ci-function:
 	$(MAKE) ci-design
 	$(MAKE) random-start
 	$(MAKE) random-start-selftest
+	$(MAKE) lef-compare-selftest
 
 ci-flow:
 	$(MAKE) place
@@ -348,6 +349,16 @@ views-compare:
 		echo "corner $$corner"; \
 		python3 flow/views_compare.py $(OLD_HANDOFF)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
 	done) > $(HANDOFF_DIR)/../compare.txt; status=$$?; cat $(HANDOFF_DIR)/../compare.txt; exit $$status
+
+# The abstract against another release's: make lef-compare OLD_HANDOFF=folder of release 1.1's set
+.PHONY: lef-compare lef-compare-selftest
+lef-compare:
+	@test -n "$(OLD_HANDOFF)" || { echo "lef-compare: give OLD_HANDOFF=the older hand-off set"; exit 1; }
+	python3 flow/views_lef_compare.py $(OLD_HANDOFF)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).lef
+
+# The comparison must fail on planted changes of a pin, a layer, a name, the order and the outline
+lef-compare-selftest:
+	tests/lef_compare_selftest.sh build/lef_compare_selftest
 
 # Release 2.0 from a clean checkout: build, both sign-offs on the one database, own checks, hand-off set
 release:

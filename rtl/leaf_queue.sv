@@ -26,7 +26,24 @@ module leaf_queue #(
   logic [COUNT_BITS-1:0] count;
   logic [WIDTH-1:0]      entry [DEPTH];
 
-  // Write record j into the entry j places after the tail
+  // Stage each push for a cycle, so that the entries' gate enables start at registers.
+  // The records load in every cycle and count only where the staged count says so.
+  logic [2:0]            staged_count;
+  logic [3:0][WIDTH-1:0] staged_record;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_count <= 3'd0;
+    end else begin
+      staged_count <= push_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_record <= push_record;
+  end
+
+  // Write staged record j into the entry j places after the tail
   logic [DEPTH-1:0]             write;
   logic [DEPTH-1:0][WIDTH-1:0]  write_data;
 
@@ -35,9 +52,9 @@ module leaf_queue #(
       write[e] = 1'b0;
       write_data[e] = '0;
       for (int j = 0; j < 4; j++) begin
-        if (tail[(e - j + DEPTH) % DEPTH] && push_count > 3'(j)) begin
+        if (tail[(e - j + DEPTH) % DEPTH] && staged_count > 3'(j)) begin
           write[e] = 1'b1;
-          write_data[e] = write_data[e] | push_record[j];
+          write_data[e] = write_data[e] | staged_record[j];
         end
       end
     end
@@ -82,7 +99,7 @@ module leaf_queue #(
     first_next = '0;
     for (int k = 0; k <= 4; k++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (push_count == 3'(k)) begin
+        if (staged_count == 3'(k)) begin
           tail_next[e] = tail[(e - k + DEPTH) % DEPTH];
         end
         if (k <= 2 && pop_count == 2'(k)) begin
@@ -92,7 +109,20 @@ module leaf_queue #(
     end
   end
 
-  assign count_next = count + COUNT_BITS'(push_count) - COUNT_BITS'(pop_count);
+  // Count the written entries. The room check must also count the push in flight, which the
+  // staging register holds, so each room output takes the compare that many entries further on.
+  logic [7:0] room_wide;
+
+  assign count_next = count + COUNT_BITS'(staged_count) - COUNT_BITS'(pop_count);
+
+  always_comb begin
+    room = '0;
+    for (int p = 0; p <= 4; p++) begin
+      if (staged_count == 3'(p)) begin
+        room = room_wide[p +: 4];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,15 +131,15 @@ module leaf_queue #(
       count <= '0;
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-      room <= 4'b1111;
+      room_wide <= 8'hff;
     end else begin
       tail <= tail_next;
       first <= first_next;
       count <= count_next;
       head_valid <= count_next != '0;
       second_valid <= count_next > COUNT_BITS'(1);
-      for (int k = 0; k < 4; k++) begin
-        room[k] <= count_next < COUNT_BITS'(DEPTH - k);
+      for (int k = 0; k < 8; k++) begin
+        room_wide[k] <= count_next < COUNT_BITS'(DEPTH - k);
       end
     end
   end
@@ -119,6 +149,8 @@ module leaf_queue #(
     if (!rst) begin
       assert (COUNT_BITS'(pop_count) <= count);
       assert (push_count == 3'd0 || room[2'(push_count - 3'd1)]);
+      assert (push_count <= 3'd4 && staged_count <= 3'd4);
+      assert ((COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(staged_count) <= (COUNT_BITS + 1)'(DEPTH));
     end
   end
 

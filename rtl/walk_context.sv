@@ -61,8 +61,10 @@ module walk_context (
   logic [27:0] spill;
   logic        measuring;
 
-  // Load the returned node with no logic in front
+  // Load the returned node with no logic in front, apart from the end-of-store flags of its
+  // child base, which would otherwise start the decode with an 11-input AND
   logic node_clk;
+  logic [3:1] base_end;
 
   clock_gate u_node_gate (
     .clk     (clk),
@@ -74,6 +76,9 @@ module walk_context (
 
   always_ff @(posedge node_clk) begin
     node <= ret_word;
+    base_end[1] <= &ret_word[22:12];
+    base_end[2] <= &ret_word[22:13];
+    base_end[3] <= &ret_word[22:14] & |ret_word[13:12];
   end
 
   // Classify the quadrants
@@ -105,9 +110,7 @@ module walk_context (
   assign rank[2] = {1'b0, mixed[0]} + {1'b0, mixed[1]};
   assign rank[3] = {1'b0, mixed[0]} + {1'b0, mixed[1]} + {1'b0, mixed[2]};
   assign past_end[0] = 1'b0;
-  assign past_end[1] = &base;
-  assign past_end[2] = &base[10:1];
-  assign past_end[3] = &base[10:2] & |base[1:0];
+  assign past_end[3:1] = base_end;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin

@@ -68,6 +68,12 @@ place: scan
 		-rd png_file=$(RESULT_DIR)/reports/4_place.png -rd width=1600 -rd height=1000
 	@cat $(RESULT_DIR)/reports/4_place_summary_func.txt $(RESULT_DIR)/reports/4_place_summary_shift.txt
 
+# Setup path families within 5% of the core period, at placement
+.PHONY: path-families pass-hop
+path-families: place
+	STAGE=4_place $(OPENROAD) flow/path_families.tcl
+	@cat $(RESULT_DIR)/reports/4_place_path_families.txt
+
 # Floorplan and scan targets on the placed database
 check-floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl
@@ -298,6 +304,11 @@ eco:
 		flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/eco.tcl
 	@cat $(RESULT_DIR)/reports/5_eco_summary.txt
 
+# Pass-through hop wire by layer beside all signal wire and the global route's usage
+pass-hop: final
+	ODB=$(RESULT_DIR)/6_final.odb LOG=$(RESULT_DIR)/logs/5_route.log OUT=$(RESULT_DIR)/reports/pass_hop.txt \
+		openroad -python -exit flow/pass_hop.py
+
 # Feed points of the IR-drop check from the final M9 straps
 power-sources: final
 	ODB=$(RESULT_DIR)/6_final.odb OUT=signoff/power_sources.toml openroad -python -exit flow/power_sources.py
@@ -365,5 +376,6 @@ release:
 	@$(MAKE) --no-print-directory netlist power-sources
 	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-1200 signoff-1060 || status=1; \
 	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory views || status=1; fi; \
+	$(MAKE) --no-print-directory pass-hop path-families || status=1; \
 	if [ $$status -ne 0 ]; then echo "release: FAILED, see above"; else echo "release: both grades signed off, hand-off set in $(HANDOFF_DIR)"; fi; \
 	exit $$status

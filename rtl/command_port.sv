@@ -55,9 +55,10 @@ module command_port (
   logic head_valid_next;
   logic tail_valid_next;
 
+  // A command is taken only while the tail is empty, so the input's terms leave tail_valid out
   assign head_from_tail = tail_valid & pop;
-  assign head_from_input = accept & ~tail_valid & (~head_valid | pop);
-  assign tail_from_input = accept & ~head_from_input;
+  assign head_from_input = accept & (~head_valid | pop);
+  assign tail_from_input = accept & head_valid & ~pop;
   assign head_valid_next = head_from_tail | head_from_input | (head_valid & ~pop);
   assign tail_valid_next = (tail_valid & ~pop) | tail_from_input;
 
@@ -90,9 +91,10 @@ module command_port (
     head <= head_from_tail ? tail : cmd_data[36:0];
   end
 
+  // Load the empty tail on every accepted command, which keeps the input off the head and pop terms
   clock_gate u_tail_gate (
     .clk     (clk),
-    .enable  (tail_from_input),
+    .enable  (cmd_valid & room),
     .rst     (rst),
     .scan_en (scan_en),
     .gclk    (tail_clk)

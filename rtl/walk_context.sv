@@ -54,6 +54,7 @@ module walk_context (
   logic [4:0]  fetch_x;
   logic [4:0]  fetch_y;
   logic [2:0]  fetch_level;
+  logic        pixel_fetch;
   logic        top_valid;
   logic [27:0] top;
   logic [1:0]  depth;
@@ -96,7 +97,7 @@ module walk_context (
     end
   end
 
-  assign pixel_node = fetch_level == 3'd4;
+  assign pixel_node = pixel_fetch;
   assign base = node[22:12];
 
   // Drop children whose index passes 2047, counting every MIXED code in the rank
@@ -227,9 +228,11 @@ module walk_context (
     if (start) begin
       req_index <= root;
       {fetch_level, fetch_y, fetch_x} <= 13'd0;
+      pixel_fetch <= 1'b0;
     end else begin
       req_index <= next_index;
       {fetch_level, fetch_y, fetch_x} <= next_place;
+      pixel_fetch <= has_child ? fetch_level == 3'd3 : top_level == 3'd3;
     end
   end
 

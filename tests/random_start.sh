@@ -38,6 +38,10 @@ elif item == "top":
     print(bench["top"])
 elif item == "period":
     print(design["clocks"][0]["period_ns"])
+elif item == "includes":
+    folders = design["inc"] + bench["inc"] + [os.path.dirname(name) for name in bench["files"]]
+    for folder in dict.fromkeys(folders):
+        print("-I" + os.path.join(root, folder))
 elif item == "plusargs":
     for entry in bench["plusargs"]:
         print(entry)
@@ -45,6 +49,7 @@ PYTHON
 }
 
 mapfile -t files < <(read_design files) || fail "could not read design.json"
+mapfile -t include_dirs < <(read_design includes) || fail "could not read the include folders"
 bench_top=$(read_design top) || fail "could not read the bench top"
 period=$(read_design period) || fail "could not read the clock period"
 mapfile -t plusargs < <(read_design plusargs)
@@ -84,7 +89,7 @@ VERILOG
 echo "random-start: verilating ${#files[@]} files from $source_root into $out/obj"
 rm -rf "$out/obj"
 if ! verilator --main --exe --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-    --top-module random_start_top -Mdir "$out/obj" \
+    --top-module random_start_top -Mdir "$out/obj" "${include_dirs[@]}" \
     "$out/random_start_top.sv" "$out/clock_gate_cell.sv" "${files[@]}" > "$out/logs/verilate.txt" 2>&1; then
   tail -20 "$out/logs/verilate.txt"
   fail "verilator stopped, see $out/logs/verilate.txt"

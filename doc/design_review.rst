@@ -9,7 +9,13 @@ C1 to C3 from a second review of the same plan. Row C4 comes from the
 gate-level runs of ``signoff`` from random start states. Rows E1 to E3 come
 from a review of the release 1.1 change (``IDLE`` at 0x12 and the new ``ID``)
 before its RTL was written. Their fixes are in the interface specification,
-the plan and the ECO's patch, and the run named beside each covers it. The test names are the testbench's runs
+the plan and the ECO's patch, and the run named beside each covers it. Rows
+D1 to D6 come from two reviews of the release 2.0 change (the staged
+leaf-queue push, the end flags of the child base, the pixel-level flag and
+the command port's terms). Both reviews worked their cases on the change's
+RTL as written, with unit testbenches of their own and the locked bench, not
+before the RTL. The bench is locked for 2.0, so a row that needs a new bench
+test stays open and gets its test after the release. The test names are the testbench's runs
 (``+test=NAME``) and the flow's stages.
 
 .. list-table::
@@ -191,3 +197,71 @@ the plan and the ECO's patch, and the run named beside each covers it. The test 
        the command again, and the scoreboard checks its tile against the new
        map. The case was added after runs r08 and r09 and first ran in run
        r10
+   * - D1
+     - The room check for a push in the cycle right after another push is
+       never the deciding case in the bench. Context A's last node pushes
+       three records while 18 are written and none staged, and context B
+       becomes oldest in the next cycle and offers four, which would make
+       25. Only ``room_wide[6]`` holds B back. On a unit bench of the
+       reviewer's, ``room_wide[7]`` stuck at 1 passes all twelve bench runs
+       and lets a later push of four overwrite unread entries.
+     - minor
+     - None in the RTL, which is exact (a unit bench of 200,000 random
+       cycles at depths 8 and 24 matched a scoreboard). The assertion
+       ``count + staged_count <= DEPTH`` fires once a run reaches the case.
+     - open, needs a bench test: the mask port held until 17 to 20 records
+       wait, then two one-fetch all-FULL tiles in a row on one lane
+   * - D2
+     - A tile-end record now reaches the queue's head one cycle later. When
+       the writer is paced by the buffer exchange, the last node (all EMPTY)
+       is decoded at X+63 and the last leaf's last row is written at X+64,
+       the tile retires at X+64 in 1.1 and at X+66 in 2.0, so that tile
+       interval reads 66. The workload does not reach this phase (the
+       merges and tile ends equal 1.1's, and the interval reads 64.00).
+     - minor
+     - The plan's Tile rate section states that the tile-end record must be
+       decoded at least two cycles before the leaf's last row. A fix in the
+       RTL (``closing`` also seeing a blank record in the staging register)
+       is left for a later base.
+     - open, needs a bench test: a 16-fetch tree of 64 row writes that ends
+       on an all-EMPTY node, phased so that the last decode falls one cycle
+       before the writer's last row
+   * - D3
+     - ``staged_record`` holds 76 flops a lane that load in every cycle
+       without a clock gate. With the fixed 1.0 outline the starting
+       utilization reads 53.85% against the floorplan check's 54.0%, and
+       about 300 more flops toggle in every cycle.
+     - minor
+     - None for 2.0. Staging only the oldest node's fields and ``finish``
+       (26 bits), with an enable from registers, would save about 200 flops.
+     - ``make check-floorplan`` (utilization), sign-off's power and IR in
+       run r12
+   * - D4
+     - The documents did not describe the staging, the first tile latency
+       of 2.0, or the two gate levels that ``base_end`` adds in front of
+       the node register in the RET cycle.
+     - none
+     - The plan (Units, Node fetch loop, Tile rate, Release 2.0) and
+       *Care-area rasterizer interface* (Measured tile rate) now do.
+     - ``+test=workload`` (first tile latency 75), setup at SS on the RET
+       paths in run r12
+   * - D5
+     - The assertions catch only an overfull queue. A ``room`` that reads
+       low while entries are free would pass every bench run and show only
+       as more held cycles in ``fetch_hold_cycles``, which has no limit.
+     - minor
+     - None for 2.0, whose room is exact on both reviewers' unit benches. An
+       RTL assertion that ``room[k]`` equals ``count + staged_count + k <
+       DEPTH`` is proposed for a later base.
+     - open (an RTL assertion after this release)
+   * - D6
+     - No tree of the bench tests ``base_end[3]`` alone: base 2045 with four
+       MIXED quadrants, where only index 2048 must be dropped, and base 2044
+       with four, where none may be. A wrong flag would go unnoticed, and the
+       mutant check's survivor 7 (``base_end[3]`` stuck at 0 in lane 2,
+       context 0) is this case. Release 1.1 had the same gap.
+     - minor
+     - None in the RTL, which both reviews worked by hand for bases 2044 to
+       2047 with one to four MIXED quadrants.
+     - open, needs a bench test: both trees in ``+test=malformed``
+

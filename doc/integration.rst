@@ -17,23 +17,24 @@ sizes, budgets and grid are derived in *Care-area rasterizer plan* and
 Hand-off set
 ------------
 
-One command builds both releases from a clean checkout, from the
-repository's root:
+One command builds release 2.0 from a clean checkout of its release commit,
+from the repository's root:
 
 .. code-block:: text
 
-   make release                      # both levels, sign-off, own checks, both hand-off sets
+   make release                      # build, both sign-offs, own checks, hand-off set
    make views-withdrawn-selftest     # the withdrawn-RAM test on planted views
 
-``make release`` builds the 1.0 database, applies the 1.1 change as an ECO on
-it, signs off both with their own configurations, runs the own checks on
-both, and writes the hand-off sets of 1.0 and 1.1 into ``build/handoff/1.0``
-and ``build/handoff/1.1``. Every stage runs at eight threads, the only count
-that the Makefile accepts, because placement and routing repeat exactly only
-at a fixed count. ``make views`` and ``make views-eco`` write one hand-off set
-each, and stop without building anything if a stage of its database is not up
-to date, so that a hand-off set always comes from the database that was
-signed off.
+``make release`` builds the one 2.0 database, signs it off at the 1.2 GHz
+grade (``signoff/care_raster_1200.toml``) and at 1.06 GHz
+(``signoff/care_raster.toml``), runs the own checks and writes the hand-off
+set into ``build/handoff/2.0``. Every stage runs at eight threads, the only
+count that the Makefile accepts, because placement and routing repeat exactly
+only at a fixed count. ``make views`` stops without building anything if a
+stage of the database is not up to date, so that a hand-off set always comes
+from the database that was signed off. Releases 1.0 and 1.1 are built the
+same way from their release commit, ``dcf9718``, whose ``make release``
+writes ``build/handoff/1.0`` and ``build/handoff/1.1``.
 
 Each set is written from its final database. Every view is read back with
 the tool that uses it, and a view with an error or a warning that marks it
@@ -57,7 +58,7 @@ making stage of each file) and runs the withdrawn-RAM test over every view.
        M9, obstructions on every layer that holds a shape
      - OpenROAD ``read_lef``
    * - ``care_raster_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model at each corner, mode ``func``
+     - timing model at each corner, mode ``func`` of the 1.2 GHz grade
      - OpenSTA ``read_liberty``, Yosys ``read_liberty -lib``
    * - ``care_raster.v``, ``care_raster_pg.v``
      - final netlist without and with supply pins, taps, fill and decap left
@@ -66,8 +67,10 @@ making stage of each file) and runs the withdrawn-RAM test over every view.
    * - ``care_raster.spef``
      - parasitics of the final layout
      - OpenSTA ``read_spef`` on the linked netlist, every net annotated
-   * - ``care_raster_func.sdc``, ``care_raster_shift.sdc``
-     - constraints of each mode, stand-alone
+   * - ``care_raster_1200_func.sdc``, ``care_raster_1200_shift.sdc``,
+       ``care_raster_func.sdc``, ``care_raster_shift.sdc``
+     - constraints of each mode, stand-alone, at the 1.2 GHz grade (833 ps
+       core period) and at 1.06 GHz (943 ps)
      - OpenSTA ``read_sdc`` on the linked netlist, same worst slacks as the
        project's constraints
    * - ``care_raster_pins.rst``
@@ -77,10 +80,10 @@ making stage of each file) and runs the withdrawn-RAM test over every view.
      - the script that makes the run-time copy of the kit's platform without
        the withdrawn ``fakeram7_2048x39``
      -
-   * - ``signoff/``
-     - ``report.json``, the timing reports of every mode and corner
-       (``timing/MODE/CORNER``) and the static IR-drop report (``ir``) of the
-       sign-off run
+   * - ``signoff/care_raster_1200/``, ``signoff/care_raster/``
+     - for each grade's sign-off run, ``report.json``, the timing reports of
+       every mode and corner (``timing/MODE/CORNER``) and the static IR-drop
+       report (``ir``)
      -
 
 The Liberty models and the SDC files give times in ps and capacitances in

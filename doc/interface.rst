@@ -372,6 +372,12 @@ two intervals can read more than 70 cycles, while every later one reads 64.
 The first tile's latency is given from command to row 0, because that is when
 the comparator sees the tile's first row.
 
+From release 2.0 on, a leaf enters the leaf queue one cycle after the decode
+of its node, so each leaf reaches the span writer one cycle later. The
+workload's first tile latency reads 75 cycles on release 2.0 against 74 on
+release 1.1 at the same 833 ps clock (84 at 943 ps). The tile interval and the
+fetch loop do not change.
+
 Where requests meet
 -------------------
 

@@ -51,7 +51,8 @@ Units
    * - ``leaf_queue``
      - core
      - ``LEAF_QUEUE_DEPTH`` entries (24), up to four pushes a cycle, one pop
-       a cycle and a second pop for a tile-end record behind a leaf
+       a cycle and a second pop for a tile-end record behind a leaf. From
+       release 2.0 on, each push is staged for a cycle before it is written
    * - ``span_writer``
      - core
      - one masked 64-bit row write per cycle, class map applied, written-word
@@ -141,7 +142,9 @@ is four cycles, the specification's maximum. The tile rate needs the whole
 four-cycle issue-to-issue loop, so no stage can be added.
 
 The RET cycle sets the floorplan. At the slow corner it has the 943 ps period
-less 30 ps of uncertainty, 913 ps. The macro's clock-to-output is 218 ps
+of releases 1.0 and 1.1 less 30 ps of uncertainty, 913 ps (803 ps at the
+833 ps of release 2.0, whose node register also loads the child base's end
+flags through two gate levels, Release 2.0). The macro's clock-to-output is 218 ps
 typical and 240 ps with the 10% derate, which leaves about 670 ps for the
 bank select, the wire from the bank to the farthest walker and the flop's
 setup. A buffered M4 to M6 wire of 100 um costs well under 200 ps at the slow
@@ -166,7 +169,10 @@ cycles to write and exactly 64 cycles to read (32 rows, one every two
 cycles). The writer and reader exchange buffers when both have finished, and a
 buffer's first read follows its last write by one cycle. The writer retires a
 tile-end record that follows a leaf in the cycle of that leaf's last row, so a
-tile of exactly 64 row writes also takes 64 writer cycles.
+tile of exactly 64 row writes also takes 64 writer cycles. From release 2.0
+on, a record reaches the queue's head one cycle after its node's decode, so
+the tile-end record must be decoded at least two cycles before the leaf's
+last row for this to hold (the design review's row D2).
 
 The leaf queue absorbs bursts of leaves. The tile rate holds for bursts no
 longer than its depth.
@@ -424,13 +430,9 @@ are in the stages' timing reports and the ECO's changes in its summary. Entry
 6 at 5_route and the clock paths come from STA sessions on the two databases
 with their extracted parasitics.
 
-The next base should take this path off the gates' enables. One way is to
-register the push count and records, so that each entry's enable comes from a
-flop. A leaf then enters the queue one cycle later, outside the fetch loop,
-and the room check must count the push in flight. The other is to clock the
-entry gates from a point of the tree that is no earlier than the node
-registers' clock, so that the tree builder balances them instead of the ECO.
-Release 1.1 keeps these paths as released.
+Release 1.1 keeps these paths as released. Release 2.0 takes them off the
+gates' enables in the RTL (Release 2.0, below), and the ECO stage no longer
+delays any clock.
 
 Verification
 ------------
@@ -491,7 +493,13 @@ Five mutants that survived the 1.0 bench change no port in any run, the last
 one while ``scan_en`` is low. No test can catch them, so you can leave them as
 survivors when the mutant check lists them. The reasons below are written
 arguments. The numbers are those of the mutant check on the 1.0 RTL with the
-default seed, except 107, which is drawn with seed 2.
+default seed, except 107, which is drawn with seed 2. On the 2.0 RTL the
+default seed draws the same changes as survivors 100 and 104 (``measuring``
+stuck at 1) and 108 (the read enable), and one more, survivor 7, the
+end flag ``base_end[3]`` of lane 2's context 0 stuck at 0. That one is
+visible at the ports, but no tree of the locked bench has a child base of
+2044 to 2047 with four MIXED quadrants, so it gets its test after release
+2.0 (*Care-area rasterizer design review*, row D6).
 
 .. list-table::
    :header-rows: 1
@@ -646,3 +654,143 @@ uncertainty and the flop's hold time. The shortest one, from lane 0's origin
 count about 37 um from ``read_hold[0]``, has a flop and three gates, so no
 hold repair is expected. The ECO's timing reports at FF check it. No multicycle exception is set: the bits change in any cycle, and the
 interface gives the value of the answer cycle.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base with the function of release 1.1, built with the
+core clock at 833 ps (1.2 GHz). The same database is signed off at 833 ps
+(``care_raster_1200``) and at the specification's 943 ps (``care_raster``).
+``ID`` reads 0x43520003, and the outline, pins and pin order are those of 1.1.
+The RTL of 1.1 placed at 833 ps misses setup by 64.9 ps at SS with ideal
+clocks, and 2,024 endpoints lie within 5% of the period (41.7 ps of slack).
+Five changes in three steps bring every placed path above +28.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 12 12 12
+
+   * - Commit
+     - Change
+     - Placed WNS (ps)
+     - Endpoints within 5%
+     - Families
+   * - ``991936f``
+     - the RTL of release 1.1 with ``ID`` 0x43520003
+     - -64.9
+     - 2,024
+     - 30
+   * - (not committed)
+     - leaf-queue pushes staged for a cycle, room registered from compares
+       that include the new push count
+     - -34.3
+     - 92
+     - 18
+   * - ``56c9752``
+     - room from compares shifted by the staged count, child-base end flags
+       loaded with the node
+     - -8.0
+     - 13
+     - 9
+   * - ``24ed906``
+     - the pixel-level flag loaded with the fetch place, and the command
+       tail loaded on every accepted command
+     - +28.8
+     - 6
+     - 5
+
+The figures come from ``make place`` and ``make path-families`` on each
+step (mode ``func``, SS, ideal clocks, estimated wires, scan flops, clock
+gates, 5% OCV and 30 ps uncertainty). The first row ran on the RTL of 1.1
+with the flow and constraints of ``991936f``.
+
+Leaf-queue staging
+~~~~~~~~~~~~~~~~~~
+
+The queue registers the walker's push count and four records
+(``staged_count``, ``staged_record``) and writes the entries from them one
+cycle later, so each entry's gate enable is a decode of two registers
+(``tail`` and ``staged_count``). ``count`` counts written entries. The room
+check must also count the push in flight, which the staging register holds.
+``room_wide[k]`` is registered as ``count_next < 24 - k`` for k from 0 to 7,
+and the room for k + 1 records is ``room_wide[k + staged_count]``, a
+multiplexer on registers. Room thus means exactly what it meant in 1.1, while
+the late push count reaches no register of the queue except the staging
+register. A leaf reaches the span writer one cycle later, outside the fetch
+loop, so the first tile latency grows by one cycle and the tile interval
+stays at 64 (*Care-area rasterizer interface*, Measured tile rate).
+
+The entry gates stay at the head of their branches, where the tree builder
+puts a clock gate so that the entries' flops are balanced with the other
+registers, the node registers among them. Their enables now start at the
+queue's own registers, which have the whole period less the gate's early
+clock, so the ECO stage delays no gate clock.
+
+Walker decode
+~~~~~~~~~~~~~
+
+With the queue staged, the worst paths ran from the node register's child
+base through an 11-input AND, which tells whether a child index passes 2047,
+into the walker's age order and the context's stack top. The node register
+now loads three end flags of the base (``base_end``) beside the node word, two
+gate levels on the SRAM's return path, which had 133 ps to spare at
+placement. The context also loads ``pixel_fetch`` (the fetched node is at
+pixel level) with the fetch place, so the decode no longer compares the level.
+
+Command port
+~~~~~~~~~~~~
+
+``cmd_valid`` arrives 470 ps after the clock and ran through the head, pop
+and tail terms into the tail's clock gate. The tail is empty whenever a
+command is accepted, so the tail now loads on every accepted command
+(``cmd_valid & room``), and the input terms leave ``tail_valid`` out.
+
+Paths left within 5%
+~~~~~~~~~~~~~~~~~~~~
+
+Six endpoints in five families stay within 41.7 ps of slack at placement.
+They were not changed in the RTL, because each has at least +28.8 ps before
+any timing repair, and the tree stage repairs them by sizing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Start and end
+     - Placed slack (ps)
+     - Endpoints
+   * - span writer ``current`` to ``fresh`` (the mark lookahead)
+     - +28.8
+     - 2
+   * - leaf queue ``first`` to span writer ``fresh``
+     - +33.5
+     - 1
+   * - ``cmd_data`` to ``flag_command_reserved``
+     - +35.4
+     - 1
+   * - context ``loop_sample`` to the walker's ``candidate``
+     - +40.4
+     - 1
+   * - context node register to the walker's ``oldest``
+     - +40.4
+     - 1
+
+Power and IR budget
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off took 128.1 mW for release 1.1 at 943 ps in run r10: 118.4 mW in the
+macros, of which 36.0 mW is the specification's fixed macro power, 4.2 mW of
+clock, 5.5 mW of other logic and 3.3 mW of leakage within these. Everything but
+the fixed macro power and the leakage, 88.8 mW, scales with the clock, by
+943/833 = 1.132, to 100.5 mW. The 2.0 budget is thus about 140 mW, with
+36.0 mW fixed and 3.3 mW of leakage, and a little more for the staging
+registers. The static drop scales with the current: 2.11% on VDD and 1.76% on
+VSS at 128.1 mW become about 2.31% and 1.93%, under the 3% that each rail may
+drop (18.9 mV at 0.63 V).
+
+RTL freeze of 2.0
+~~~~~~~~~~~~~~~~~
+
+The RTL of 2.0 is frozen from commit ``24ed906`` on, with placed timing
++28.8 ps at 833 ps and the outline of 1.0. After it, an RTL change needs a
+reason from a report, a review or a failing test.

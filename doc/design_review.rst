@@ -1,5 +1,5 @@
-Design review
-=============
+Care-area rasterizer design review
+==================================
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. Each row below is a fault

@@ -148,16 +148,11 @@ ci-function:
 	$(MAKE) random-start-selftest
 	$(MAKE) lef-compare-selftest
 
+# The checks on the placed database write separate folders, so they run four at a time
 ci-flow:
 	$(MAKE) place
-	$(MAKE) ci-early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-selftest
-	$(MAKE) test-withdrawn-macro
-	$(MAKE) four-state
-	$(MAKE) four-state-selftest
-	$(MAKE) vt-mix
-	$(MAKE) vt-mix-selftest
+	$(MAKE) -j4 ci-early check-floorplan check-floorplan-selftest test-withdrawn-macro \
+		four-state four-state-selftest vt-mix vt-mix-selftest
 
 # Clock tree, routing, fill and hand-off views
 HANDOFF_DIR ?= build/handoff/2.0

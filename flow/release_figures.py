@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Figures of two sign-off reports side by side, for a run record
+"""Figures of sign-off reports side by side, for a run record
 
-Run as: python3 flow/release_figures.py BASE/report.json ECO/report.json OUT.csv
-Writes one row a figure: its name, the value in the first report, in the
-second, and the change. Times are in ps, and the list is fixed, so that a
-figure missing from either report stops the script.
+Run as: python3 flow/release_figures.py OUT.csv LABEL=report.json LABEL=report.json ...
+Writes one row a figure: its name, its unit and its value in each report, the
+first report being the reference. Times are in ps, and the list is fixed, so
+that a figure missing from any report stops the script, except the ECO's own
+figures, which only an ECO report holds.
 """
 
 import csv
@@ -79,23 +80,24 @@ def shown(value, scale):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: release_figures.py BASE_REPORT ECO_REPORT OUT.csv")
-    base, eco = read(sys.argv[1]), read(sys.argv[2])
+    if len(sys.argv) < 4 or not all("=" in argument for argument in sys.argv[2:]):
+        fail("usage: release_figures.py OUT.csv LABEL=REPORT LABEL=REPORT ...")
+    labels = [argument.split("=", 1)[0] for argument in sys.argv[2:]]
+    reports = [read(argument.split("=", 1)[1]) for argument in sys.argv[2:]]
     rows = []
     for name, label, scale, unit in FIGURES:
-        if name not in eco or (name not in base and name not in ECO_ONLY):
-            fail(f"figure {name} is missing from a report")
-        before, after = base.get(name), eco[name]
-        change = ""
-        if scale is not None and before is not None and after is not None:
-            change = shown(float(after) - float(before), scale)
-        rows.append([label, unit, shown(before, scale), shown(after, scale), change])
-    with open(sys.argv[3], "w", newline="") as stream:
+        if name in ECO_ONLY and not any(name in report for report in reports):
+            continue
+        missing = [labels[index] for index, report in enumerate(reports)
+                   if name not in report and name not in ECO_ONLY]
+        if missing:
+            fail(f"figure {name} is missing from the report of {', '.join(missing)}")
+        rows.append([label, unit] + [shown(report.get(name), scale) for report in reports])
+    with open(sys.argv[1], "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["figure", "unit", "1.0", "1.1", "change"])
+        writer.writerow(["figure", "unit"] + labels)
         writer.writerows(rows)
-    print(f"release_figures: wrote {len(rows)} figures to {sys.argv[3]}")
+    print(f"release_figures: wrote {len(rows)} figures of {len(reports)} reports to {sys.argv[1]}")
 
 
 if __name__ == "__main__":

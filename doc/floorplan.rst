@@ -10,6 +10,14 @@ tells you how the flow builds the block up to placement, and where each size
 and margin comes from. The floorplan follows *Care-area rasterizer
 architecture, Floorplan*.
 
+Release 2.0 keeps this floorplan as it stands: the outline, the pins, the
+macro places and the bands are those of 1.0 and 1.1, and the floorplan stage
+takes the core of 183.168 x 114.480 um from the flow's settings instead of
+sizing it from the netlist. The changes that the 833 ps clock needed were
+made in the RTL (*Care-area rasterizer plan*, Release 2.0), and after them
+the placed paths between the node store's banks and the walkers and on the
+mask buses kept more than 5% of the period, so no bank or bus was moved.
+
 Running the flow
 ----------------
 

@@ -370,12 +370,55 @@ session on the final database with its extracted parasitics, mode ``func``).
 The hop is about two thirds of all M5 signal wire, so M5 is the layer that a
 denser block would run short of first.
 
-A later base should keep the hop on M7, above the logic's layers and on the
-tracks of its own pins. M7 has about 2,860 tracks across the core at its
-0.064 um pitch, the supply straps take about a sixth of them, and the hop
-needs 512, about one in five of the rest. The router must be told, with a
-layer range or route guides that reserve M7 tracks for the 512 hop nets.
-Release 1.1 is an ECO of the 1.0 database and keeps the hop as routed.
+Release 2.0 keeps the hop on the layers that the router gives it, and this
+plan names them rather than reserving M7. The 1.0 floorplan and pins stand,
+and the hop's layers come out nearly as in 1.0: M5 for 402 bits, M3 for 81
+and M7 for 29. The table gives the hop's wire in the final database of run
+r13 (``make pass-hop``, ``flow/pass_hop.py``, which counts each bit's net from
+its first-stage flop to its buffer and from the buffer to the second-stage
+flop), all signal wire on each layer without clock nets, and each layer's
+usage in the global route of run r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - Layer
+     - Hop wire (um)
+     - Bits whose longest run is on it
+     - All signal wire on the layer (um)
+     - Global-route usage
+   * - M3
+     - 11,982
+     - 81
+     - 119,620
+     - 37.6%
+   * - M5
+     - 42,484
+     - 402
+     - 60,954
+     - 24.2%
+   * - M7
+     - 3,002
+     - 29
+     - 4,130
+     - 2.5%
+   * - M2, M4, M6
+     - 1,724
+     - 0
+     - 175,195
+     - 15.6 to 38.2%
+   * - all
+     - 59,192
+     - 512
+     - 359,898
+     - 25.7%
+
+The global route of run r13 had no overflow, and detailed routing left no
+violation. M7 holds little of the hop because the router fills the lower
+vertical layers first. Reserving M7 tracks for the 512 hop nets (about one
+in five of the tracks that the straps leave) remains possible in a later
+base, with route guides or a layer range for those nets.
 
 Worst setup paths
 -----------------

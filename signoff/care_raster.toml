@@ -1,6 +1,8 @@
 # Release 2.0 at the specification's 1.06 GHz: the same database as signoff/care_raster_1200.toml
 include = ["signoff/care_raster.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+# The 1.06 GHz level's design description differs from design.json only in the core clock (943 ps),
+# which its bench runs and its SDC signs off
+design = "design_1060.json"
 
 # The flow's result folder, which make passes with -D result=...
 [vars]

@@ -133,3 +133,26 @@ standard-cell area without fill and taps.
        and the own check on the rest)
      - as r10
      - r11_drc.rst
+   * - r12
+     - ``991936f`` to ``24ed906``
+     - placement at 833 ps of the 1.1 RTL and of each step of the 2.0
+       change, and the CI runs beside r13
+     - -64.9, -34.3, -8.0, +28.8 (placed, ideal clocks)
+     - -44,784.8 to 0.0
+     - -9.6 (placed, not repaired)
+     - not run
+     - not run
+     - 5,856 to 6,069 (at the scan swap)
+     - r12_place.rst
+   * - r13
+     - ``24ed906`` (build), ``3cd96e4`` (sign-off)
+     - clean make release of 2.0, both grades' sign-off on the one
+       database, own checks, hand-off set; ``--release`` of both
+     - +12.5 (flow), sign-off below
+     - 0.0
+     - +0.6 (flow)
+     - 0
+     - 0 (router)
+     - 6,818
+     - r13_release.rst
+

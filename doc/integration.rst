@@ -651,7 +651,7 @@ The models are written in mode ``func``, one corner per timer session, with
 the extracted parasitics and propagated clocks. They leave out the port
 drivers of the block's constraints, so your own drivers apply. The block's
 port budgets are not part of the models. Time scan shift with the netlist,
-the parasitics and ``care_raster_shift.sdc``.
+the parasitics and the shift SDC of your grade.
 
 The SDC files are written by OpenSTA after it has read the project's
 constraints of each mode on the final netlist and parasitics at SS, where the
@@ -669,11 +669,12 @@ macro power in the IR figure.
 State of sign-off
 -----------------
 
-Both hand-off sets come from run r10, one ``make release`` on a clean
-checkout of commit ``dcf9718`` with an empty build folder. Both levels read
-SIGNOFF PASS, every own check passed on both, and ``signoff run --release``
-passed on the 1.1 configuration. Release 1.1 (``build/handoff/1.1``) is the
-current set.
+The current hand-off set is release 2.0's (``build/handoff/2.0``, run r13),
+whose figures are in section Release 2.0 below. The sets of releases 1.0 and
+1.1 come from run r10, one ``make release`` on a clean checkout of commit
+``dcf9718`` with an empty build folder. Both levels read SIGNOFF PASS, every
+own check passed on both, and ``signoff run --release`` passed on the 1.1
+configuration.
 
 .. list-table:: Sign-off figures of the two hand-off sets (run r10)
    :header-rows: 1
@@ -713,8 +714,7 @@ The margins are small, so leave the block's own setup and hold margin to
 your level's timing. Sign-off's DRC checks a sample of the die in each run, and the
 windows that no sampled run drew were checked by the project's own run of
 the platform's deck, not by sign-off (run r11). The values are in ``signoff/report.json`` of each
-hand-off set, which is the sign-off run that ``make views`` or ``make
-views-eco`` copied.
+hand-off set of run r10.
 
 Release 1.1
 -----------
@@ -781,3 +781,87 @@ the ring with the models must use the 1.1 models for a 1.1 instance.
 clock-to-output and clock-tree path included, moves by at most 2.6 ps at SS,
 1.7 ps at TT and 2.2 ps at FF. No arc was added or removed.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is a drop-in for release 1.1's abstract at a faster grade. It has
+1.1's function and registers, and ``ID`` reads 0x43520003, so a host tells
+the releases apart by ``ID`` alone. The outline, the pin names, layers,
+shapes, positions and order of the 2.0 LEF equal those of 1.1
+(``flow/views_lef_compare.py`` on both sets: 1,821 pins and 1,887 pin shapes
+compared, run r13), so you swap the abstract without touching the chip
+floorplan. The first tile comes one cycle later than in 1.1 at the same clock
+(*Care-area rasterizer interface*, Measured tile rate), and the tile interval
+and the fetch loop do not change.
+
+One database serves both grades. It is signed off with the core clock at
+833 ps (``signoff/care_raster_1200.toml``) and at 943 ps
+(``signoff/care_raster.toml``), every other clock and every port budget as in
+1.1. Use ``care_raster_1200_func.sdc`` and ``care_raster_1200_shift.sdc`` for a
+1.2 GHz instance and ``care_raster_func.sdc`` and ``care_raster_shift.sdc`` for
+a 1.06 GHz one. The Liberty models are written with the 1.2 GHz grade's
+functional constraints.
+
+.. list-table:: Sign-off figures of release 2.0 (run r13) against 1.1 (run r10)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.1 at 943 ps
+     - 2.0 at 833 ps
+     - 2.0 at 943 ps
+   * - Setup WNS at SS, every mode and clock
+     - 0
+     - +0.7 ps
+     - +12.5 ps
+     - +122.5 ps
+   * - Hold WNS at SS, TT and FF, every mode
+     - 0
+     - +0.7 ps
+     - +0.6 ps
+     - +0.6 ps
+   * - Clock slew at TT
+     - 60 ps
+     - 52.8 ps
+     - 50.8 ps
+     - 50.8 ps
+   * - Power at SS, the workload
+     -
+     - 128.1 mW
+     - 139.7 mW
+     - 128.6 mW
+   * - Static IR drop, worst rail, at SS
+     - 3%
+     - 2.11%
+     - 2.31%
+     - 2.11%
+   * - SLVT share
+     - 32%
+     - 1.4%
+     - 0.9%
+     - 0.9%
+   * - Cells without taps and fill
+     -
+     - 42,114
+     - 41,969
+     - 41,969
+
+The power at 833 ps came out at the plan's budget of about 140 mW, and the
+drop at 2.31%, as the plan estimated from 1.1's figures. Budget your supply
+for 139.7 mW an instance at 1.2 GHz. Of it, 128.9 mW is in the macros
+(36.0 mW of that is the specification's fixed macro power), 4.8 mW in the
+clock and 3.3 mW is leakage. Macro figures rest on typical-only views and
+are estimates.
+
+Every arc of the timing models differs from 1.1's, because 2.0 is a new
+placement and tree. At SS, 4,713 of the 7,250 tables move by more than 1 ps
+(4,663 at TT), and 1,736 pins have such a table. The largest moves at SS are
+the clock-to-output of ``mask0_data[123]`` (+108.8 ps), the setup of
+``ring_in_valid`` (+99.9 ps) and of ``load_data[60]`` (-90.4 ps), and the
+hold of ``cmd_data[60]`` (-81.2 ps). The block's clock insertion moves by
+-19.3 ps on ``core_clk`` and +28.8 ps on ``pass_clk`` at most. Time a 2.0
+instance with the 2.0 models. The port budgets of the specification hold at
+both grades, which sign-off's port timing checks. The full comparison,
+corner by corner, is ``runs/r13_compare_1.1_2.0.txt``, written by ``make
+views-compare OLD_HANDOFF=`` with 1.1's set.

@@ -22,7 +22,7 @@ for mode in ("func", "shift"):
 FIGURES += [
     ("clock_skew_ns", "clock skew", 1000.0, "ps"),
     ("clock_slew_ps", "clock slew", 1.0, "ps"),
-    ("port_skew_ns", "pass_clk port skew", 1000.0, "ps"),
+    ("port_skew_ns", "worst port skew", 1000.0, "ps"),
     ("ir_drop_pct", "worst IR drop", 1.0, "%"),
     ("ir_drop_mv", "worst IR drop", 1.0, "mV"),
     ("power_mw", "power at the IR corner", 1.0, "mW"),

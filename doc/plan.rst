@@ -829,7 +829,8 @@ the fixed macro power and the leakage, 88.8 mW, scales with the clock, by
 36.0 mW fixed and 3.3 mW of leakage, and a little more for the staging
 registers. The static drop scales with the current: 2.11% on VDD and 1.76% on
 VSS at 128.1 mW become about 2.31% and 1.93%, under the 3% that each rail may
-drop (18.9 mV at 0.63 V).
+drop (18.9 mV at 0.63 V). Sign-off of the 2.0 database at 833 ps took
+139.7 mW and a worst drop of 2.31% (run r13).
 
 RTL freeze of 2.0
 ~~~~~~~~~~~~~~~~~

@@ -170,10 +170,12 @@ def check_sdc(args, log_base):
         fail(f"{args.view} sources another file")
     say(f"{args.view} names no installed path and sources nothing")
 
-    # Take the mode's own constraints on the same netlist as the reference, read in OpenROAD as the writer did,
-    # since the port budgets' reference register depends on the macros that only OpenROAD knows
-    mode = re.search(r"_([a-z]+)\.sdc$", args.view).group(1)
-    source = f"constraints/{DESIGN}_{mode}.sdc"
+    # Take the project's constraints of the same name (one grade and mode) on the same netlist as the reference,
+    # read in OpenROAD as the writer did, since the port budgets' reference register depends on the macros that
+    # only OpenROAD knows
+    source = os.path.join("constraints", os.path.basename(args.view).removesuffix(".new"))
+    if not os.path.isfile(source):
+        fail(f"no project constraints {source} for {args.view}")
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", os.environ.get("THREADS", "2"),
                "flow/views_read.tcl"]
     env = dict(VIEW_KIND="sdc", VIEW_FILE=source, NETLIST=args.netlist, SPEF=args.spef or "")

@@ -145,12 +145,13 @@ standard-cell area without fill and taps.
      - 5,856 to 6,069 (at the scan swap)
      - r12_place.rst
    * - r13
-     - ``24ed906`` (build), ``3cd96e4`` (sign-off)
-     - clean make release of 2.0, both grades' sign-off on the one
-       database, own checks, hand-off set; ``--release`` of both
-     - +12.5 (flow), sign-off below
+     - ``24ed906`` (build), ``3cd96e4`` (sign-off), ``218ab56`` (views)
+     - clean make release of 2.0 (sign-off failed on configuration faults),
+       make release again in its build (both grades SIGNOFF PASS, own
+       checks), make netlist views; ``--release`` of both
+     - +12.5 (sign-off, 833 ps)
      - 0.0
-     - +0.6 (flow)
+     - +0.6
      - 0
      - 0 (router)
      - 6,818

@@ -242,3 +242,8 @@ Not run or not checked
 
 The ``--release`` runs of both levels ran side by side from 06:46 to 07:28
 UTC on the build of this run, with ``make views`` beside them.
+The hand-off set holds 212 files, and its manifest names release 2.0 and
+commit ``218ab56`` with a clean working tree. ``r13_handoff_2.0_manifest.txt``
+is its list without the 198 copied sign-off reports. The withdrawn-RAM test
+passed on every view of the set.
+

@@ -595,11 +595,11 @@ setup misses at SS, the hold misses at FF and the pins over their slew,
 capacitance or fanout limits to ``reports/5_eco_before.txt``. It then
 changes only what that report names:
 
-* A clock gate whose enable misses setup gets BUFx4 cells ahead of its
-  clock pin, about 20 ps each at SS, because the gate stands ahead of its
-  own branch of the tree and its clock arrives early.
-* Other setup endpoints get ``repair_timing`` on the cells of their fan-in
-  alone (resizing and Vt swaps).
+* A register clock pin over the clock slew limit gets a BUFx4 of its own
+  beside the flop.
+* Setup endpoints, clock-gate enables among them, get ``repair_timing`` on
+  the cells of their fan-in alone (resizing and Vt swaps). From release 2.0
+  on no clock is delayed, since a gate enable's miss belongs in the RTL.
 * Hold endpoints get chains of BUFx2 at the pin.
 * Slew and capacitance pins get ``repair_design`` on their own nets.
 

@@ -223,7 +223,7 @@ Findings from the review of 1.1
    * - G4
      - CI runs the function checks and the flow side by side (``991936f``),
        and the checks of the placed database four at a time (``6b68a3d``).
-     - CI in 912 s on ``6b68a3d`` beside a release run (run r12), and the final CI run below
+     - CI in 912 s on ``6b68a3d`` beside a release run (run r12), and in 1,001 s on ``eccb060``, the last CI-read change, its first four minutes beside this run's ``make views``
 
 Not run or not checked
 ----------------------

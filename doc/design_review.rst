@@ -203,7 +203,7 @@ test stays open and gets its test after the release. The test names are the test
        three records while 18 are written and none staged, and context B
        becomes oldest in the next cycle and offers four, which would make
        25. Only ``room_wide[6]`` holds B back. On a unit bench of the
-       reviewer's, ``room_wide[7]`` stuck at 1 passes all twelve bench runs
+       review's, ``room_wide[7]`` stuck at 1 passes all twelve bench runs
        and lets a later push of four overwrite unread entries.
      - minor
      - None in the RTL, which is exact (a unit bench of 200,000 random
@@ -250,7 +250,7 @@ test stays open and gets its test after the release. The test names are the test
        low while entries are free would pass every bench run and show only
        as more held cycles in ``fetch_hold_cycles``, which has no limit.
      - minor
-     - None for 2.0, whose room is exact on both reviewers' unit benches. An
+     - None for 2.0, whose room is exact on both reviews' unit benches. An
        RTL assertion that ``room[k]`` equals ``count + staged_count + k <
        DEPTH`` is proposed for a later base.
      - open (an RTL assertion after this release)

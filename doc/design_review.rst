@@ -202,9 +202,9 @@ test stays open and gets its test after the release. The test names are the test
        never the deciding case in the bench. Context A's last node pushes
        three records while 18 are written and none staged, and context B
        becomes oldest in the next cycle and offers four, which would make
-       25. Only ``room_wide[6]`` holds B back. On a unit bench of the
-       review's, ``room_wide[7]`` stuck at 1 passes all twelve bench runs
-       and lets a later push of four overwrite unread entries.
+       25. Only ``room_wide[6]`` holds B back. In the review's own mutant
+       runs, ``room_wide[7]`` stuck at 1 passes all twelve bench runs,
+       though it lets a later push of four overwrite unread entries.
      - minor
      - None in the RTL, which is exact (a unit bench of 200,000 random
        cycles at depths 8 and 24 matched a scoreboard). The assertion

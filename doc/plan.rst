@@ -767,7 +767,13 @@ The entry gates stay at the head of their branches, where the tree builder
 puts a clock gate so that the entries' flops are balanced with the other
 registers, the node registers among them. Their enables now start at the
 queue's own registers, which have the whole period less the gate's early
-clock, so the ECO stage delays no gate clock.
+clock, so the ECO stage delays no gate clock. A gate is early by its own
+delay and by the two buffer levels of its entry's branch. Run r14 took the
+branch away (each gate an ICGx4 driving its 19 flops, with no tree behind
+it), and the tree builder then clocked the gates 24 ps later on average and
+gave the enables 17 ps more after repair. The entries' clock slew rose to
+128 ps at SS, against sign-off's 60 ps, and the entries spread over 96 ps,
+so the stock tree stays.
 
 Walker decode
 ~~~~~~~~~~~~~
@@ -791,9 +797,23 @@ command is accepted, so the tail now loads on every accepted command
 Paths left within 5%
 ~~~~~~~~~~~~~~~~~~~~
 
-Six endpoints in five families stay within 41.7 ps of slack at placement.
-They were not changed in the RTL, because each has at least +28.8 ps before
-any timing repair, and the tree stage repairs them by sizing.
+Six endpoints in five families stay within 41.7 ps of slack at placement of
+the frozen RTL, each with at least +28.8 ps before any timing repair, and
+the tree stage repairs them by sizing. Run r14 took four of them off in the
+RTL: the span writer looks up the held record and both queue entries in
+parallel, the loop monitor compares the counts in pairs, and ``oldest`` is
+formed for both values of ``finish`` (``runs/r14_rtl.patch``). Three
+versions of the command port's reserved-bit flag each pulled the port's
+flops away from the ``cmd_valid`` pin. The release trial of the patch (run
+r16) placed at +7.9 ps, but after the tree ``cmd_valid`` into the command
+port's head gate missed by 23.5 ps, since the gate is clocked 126 ps ahead
+of the port registers, and global routing ended at -43.4 ps, so it was
+stopped. Run r17 also loads the command port's head and tail from enables
+that start at registers (``runs/r17_rtl.patch``). It placed at +40.7 ps
+with one endpoint in the band (``cmd_valid`` into the reserved-bit flag, at
++40.7 ps) and reached global routing at +24.0 ps, where a hold miss of
+7.4 ps at a load-port input stopped the routing stage. Release 2.0 keeps the
+frozen RTL, and these changes wait for a later base.
 
 .. list-table::
    :header-rows: 1

@@ -253,7 +253,10 @@ test stays open and gets its test after the release. The test names are the test
      - None for 2.0, whose room is exact on both reviews' unit benches. An
        RTL assertion that ``room[k]`` equals ``count + staged_count + k <
        DEPTH`` is proposed for a later base.
-     - open (an RTL assertion after this release)
+     - open (an RTL assertion after this release). A first version, tried
+       on the locked bench in run r15's time, failed in every run at time 0,
+       before any reset, because the simulator starts the room flags at 0.
+       It needs a check that the reset has been seen.
    * - D6
      - No tree of the bench tests ``base_end[3]`` alone: base 2045 with four
        MIXED quadrants, where only index 2048 must be dropped, and base 2044

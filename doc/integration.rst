@@ -669,7 +669,7 @@ macro power in the IR figure.
 State of sign-off
 -----------------
 
-The current hand-off set is release 2.0's (``build/handoff/2.0``, run r13),
+The current hand-off set is release 2.0's (``build/handoff/2.0``, run r15),
 whose figures are in section Release 2.0 below. The sets of releases 1.0 and
 1.1 come from run r10, one ``make release`` on a clean checkout of commit
 ``dcf9718`` with an empty build folder. Both levels read SIGNOFF PASS, every
@@ -790,7 +790,7 @@ Release 2.0 is a drop-in for release 1.1's abstract at a faster grade. It has
 the releases apart by ``ID`` alone. The outline, the pin names, layers,
 shapes, positions and order of the 2.0 LEF equal those of 1.1
 (``flow/views_lef_compare.py`` on both sets: 1,821 pins and 1,887 pin shapes
-compared, run r13), so you swap the abstract without touching the chip
+compared, runs r13 and r15), so you swap the abstract without touching the chip
 floorplan. The first tile comes one cycle later than in 1.1 at the same clock
 (*Care-area rasterizer interface*, Measured tile rate), and the tile interval
 and the fetch loop do not change.
@@ -803,7 +803,7 @@ One database serves both grades. It is signed off with the core clock at
 a 1.06 GHz one. The Liberty models are written with the 1.2 GHz grade's
 functional constraints.
 
-.. list-table:: Sign-off figures of release 2.0 (run r13) against 1.1 (run r10)
+.. list-table:: Sign-off figures of release 2.0 (runs r13 and r15, one database) against 1.1 (run r10)
    :header-rows: 1
 
    * - Figure

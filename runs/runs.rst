@@ -157,3 +157,47 @@ standard-cell area without fill and taps.
      - 6,818
      - r13_release.rst
 
+   * - r14
+     - ``766ac83`` with ``r14_rtl.patch``
+     - placement at four threads of three RTL changes with three versions of
+       the command port, and tree-stage trials of the entry gates on r13's
+       placement
+     - -15.3, -2.4, +28.9 (placed, ideal clocks)
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - r14_trials.rst
+   * - r15
+     - ``766ac83``
+     - clean make release of 2.0 on a fresh clone (both grades SIGNOFF PASS,
+       own checks, hand-off set); ``--release`` of both
+     - +12.5 (sign-off, 833 ps)
+     - 0.0
+     - +0.6
+     - 0
+     - 0 (router)
+     - 6,818
+     - r15_release.rst
+   * - r16
+     - ``766ac83`` with ``r14_rtl.patch``
+     - release trial, stopped in detailed routing
+     - -43.4 (global route)
+     - not kept
+     - +5.0
+     - 0
+     - not run
+     - not kept
+     - r16_trial.rst
+   * - r17
+     - ``766ac83`` with ``r17_rtl.patch``
+     - placement, tree and global route at four threads; the routing stage
+       stopped on hold
+     - +24.0 (global route)
+     - not kept
+     - -7.4
+     - not kept
+     - not run
+     - not kept
+     - r17_trial.rst

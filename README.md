@@ -2,11 +2,11 @@
 
 `care_raster` is the quadtree care-area rasterizer of a patterned-wafer inspector's image computer, a hard block of 185.328 x 116.640 um on ASAP7. The host preloads a die's care areas as a quadtree of up to 2,048 nodes, then sends tile commands. Four lanes walk the tree and return each tile as 32 rows of 4-bit region codes, one 32x32-pixel tile per 64 cycles and lane. A 512-bit image bus crosses the block on its own clock. The node store is banked onto eight 256x34 SRAM macros, since the 2048x39 macro was withdrawn.
 
-<img src="runs/r13_final.png" alt="Release 2.0 as placed, run r13" width="480">
+<img src="runs/r13_final.png" alt="Release 2.0 as placed, runs r13 and r15" width="480">
 
-Release 2.0 (run r13, the picture above, and `runs/r13_routed.png` with its wiring) is the current one. It has the function of release 1.1, reads `ID` as 0x43520003 and is built with the core clock at 833 ps. Its one database is signed off at the 1.2 GHz grade and at the specification's 1.06 GHz, and its abstract is a drop-in for 1.1's.
+Release 2.0 (run r15, the picture above, and `runs/r13_routed.png` with its wiring, both drawn in run r13 and equal byte for byte to run r15's) is the current one. It has the function of release 1.1, reads `ID` as 0x43520003 and is built with the core clock at 833 ps. Its one database is signed off at the 1.2 GHz grade and at the specification's 1.06 GHz, and its abstract is a drop-in for 1.1's.
 
-Figures of run r13: the database of commit `24ed906`, signed off with the configurations of `3cd96e4`.
+Figures of run r15: `make release` on a fresh clone of commit `766ac83` with an empty build folder.
 
 | Target (the specification's) | Limit | 1.2 GHz grade (`care_raster_1200`) | 1.06 GHz (`care_raster`) |
 |---|---|---|---|
@@ -25,16 +25,16 @@ Figures of run r13: the database of commit `24ed906`, signed off with the config
 | DRC | no violation beyond a stock block's | 0 in the 46 of 228 windows that sign-off's deck drew | the same GDS, the same 46 windows |
 | LVS, equivalence with the RTL and the synthesized netlist | clean, proved | clean, proved | clean, proved |
 | Gate-level runs, scan shift of eight chains, four-state | pass | pass | gate-level runs pass (the own checks ran once, on the one database) |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 96.7% and 85% of mutants killed | the same |
-| Sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS (28 passed), `--release` passed (29 passed) | SIGNOFF PASS (28 passed), `--release` passed (29 passed) |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 96.7% and 85% of mutants killed | 100% lines and branches, 93.3% and 85% (its bench runs at 943 ps) |
+| Sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS (29 passed) in `make release`, `--release` passed (29 passed) | SIGNOFF PASS (29 passed) in `make release`, `--release` passed (29 passed) |
 
-Every figure comes from run r13 (`runs/r13_release.rst`): `make release` on a clean checkout of commit `24ed906` built the database, and after two faults of the sign-off configurations had been fixed (`3cd96e4`), `make release SIGNOFF_FLAGS=--record` ran again in the same checkout and build folder, found every stage up to date and signed off both grades with every own check. A fault of the hand-off step's SDC check (`218ab56`) then needed `make netlist views` in that build to write the hand-off set. Sign-off's DRC runs its deck on a sample of the die in each run, 46 of its 228 windows of 10 um, drawn with more weight where there are more wires, and found no violation in them; the other 182 windows of the 2.0 GDS were not checked. Figures through the SRAM macros (their clock-to-output, the macro power in the IR figure) rest on the kit's typical-only macro views and are estimates.
+Every figure comes from run r15 (`runs/r15_release.rst`): one `make release` on a fresh clone of commit `766ac83` with an empty build folder built the database, signed off both grades on it with every own check, and wrote the hand-off set, and `signoff run ... --release` then passed on both. The database equals run r13's stage by stage, since no RTL, flow or constraint file changed after `24ed906`. Sign-off's DRC runs its deck on a sample of the die in each run, 46 of its 228 windows of 10 um, drawn with more weight where there are more wires, and found no violation in them; the other 182 windows of the 2.0 GDS were not checked. Figures through the SRAM macros (their clock-to-output, the macro power in the IR figure) rest on the kit's typical-only macro views and are estimates.
 
 ## Releases
 
 | Release | Core clock | `ID` | Built by | Run | Hand-off set |
 |---|---|---|---|---|---|
-| 2.0 | 833 ps, signed off at 833 and 943 ps | 0x43520003 | `make release` on a clean checkout of main; the database is that of `24ed906`, whose RTL, flow and constraints no later commit changes (not yet run on a fresh clone after `218ab56`) | r13 | `build/handoff/2.0` |
+| 2.0 | 833 ps, signed off at 833 and 943 ps | 0x43520003 | `make release` on a clean checkout of `766ac83` (the RTL frozen at `24ed906`) | r15 (first built in r13) | `build/handoff/2.0` |
 | 1.1 | 943 ps | 0x43520002 | `make release` on a clean checkout of `dcf9718` (1.1 is an ECO on the 1.0 database) | r10 | `build/handoff/1.1` |
 | 1.0 | 943 ps | 0x43520001 | the same command, which builds both | r10 (first released from r07, `54a18d3`) | `build/handoff/1.0` |
 
@@ -44,17 +44,16 @@ Releases 1.0 and 1.1 are not built from the 2.0 tree. Their figures are in `runs
 
 | Item | Reason |
 |---|---|
-| Not one clean `make release` | The clean run of `24ed906` failed sign-off on two configuration faults (the 1.06 GHz level read the 833 ps design description, and neither level had a row in `runs/signoff.csv`). The second `make release`, whose sign-offs passed, ran in the same checkout and build folder with every stage up to date, not on a fresh clone, and its hand-off step stopped on a fault of the SDC view check, so the set was written by `make netlist views` after the fix (run r13). |
-| Leaf-queue clock gates not balanced with the node registers | The entry gates stand at the head of their branches, clocked about 120 ps before the staging register. Their enables now start at registers and have at least +42.2 ps at SS, but the tree builder balances only the entries behind the gates (run r13). |
-| Five placed path families within 5% of 833 ps left in the RTL | The span writer's mark lookahead (+28.8 and +33.5 ps), `cmd_data` to the reserved flag (+35.4), `loop_sample` (+40.4) and the walker's age order (+40.4), at placement before any timing repair (*Care-area rasterizer plan*, Release 2.0). |
-| Design review rows D1, D2, D5, D6 | Each needs a new bench test or an RTL assertion, which the locked bench of 2.0 does not allow. Mutant check survivor 7 (`base_end[3]` stuck at 0) is row D6 (*Care-area rasterizer design review*). |
+| Leaf-queue clock gates not balanced with the node registers | The entry gates stand at the head of their branches, clocked about 120 ps before the staging register. Their enables start at registers and have at least +42.2 ps at SS. Without a tree behind each gate the tree builder clocked them 24 ps later, but the entries' clock slew rose to 128 ps against 60 (run r14), so the stock tree stays. |
+| Five placed path families within 5% of 833 ps left in the RTL | The span writer's mark lookahead (+28.8 and +33.5 ps), `cmd_data` to the reserved flag (+35.4), `loop_sample` (+40.4) and the walker's age order (+40.4), at placement before any timing repair. RTL changes took four of them off (run r14), but their release trial missed setup by 43.4 ps at global routing on `cmd_valid` into the command port's head gate (run r16). With the command port's gate enables from registers as well, placement read +40.7 ps and global routing +24.0 ps, and a 7.4 ps hold miss at a load-port input stopped it before detailed routing (run r17). Release 2.0 carries none of them (*Care-area rasterizer plan*, Release 2.0). |
+| Design review rows D1, D2, D5, D6 | Each needs a new bench test or an RTL assertion. The bench of 2.0 is locked. An assertion for D5 (room equal to `count + staged_count + k < DEPTH`) failed in every bench run at time 0, before any reset, because the simulator starts the room flags at 0, so it needs a check that the reset has been seen, and it was left out. Mutant check survivor 7 (`base_end[3]` stuck at 0) is row D6 (*Care-area rasterizer design review*). |
 | Tile-end timing of 2.0 (row D2) | A tile-end record decoded one cycle before the writer's last row retires two cycles later than in 1.1, so that tile interval would read 66. The workload does not reach this phase. |
 | E3 | A command offered through a core reset is met by a host rule, not by hardware (*Care-area rasterizer interface*, Class map). |
 | Margins | Hold +0.6 ps at both grades; setup +12.5 ps at 1.2 GHz. |
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 1,001 s on `eccb060`, its first four minutes beside the last hand-off step of run r13, and in 912 s on `6b68a3d` beside a release run (run r12).
+The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 1,046 s on `766ac83`, the last commit that CI read, in 1,001 s on `eccb060`, its first four minutes beside the last hand-off step of run r13, and in 912 s on `6b68a3d` beside a release run (run r12).
 
 ```
 make release          # build, both sign-offs, own checks, hand-off set in build/handoff/2.0 (about four hours)

@@ -253,8 +253,8 @@ test stays open and gets its test after the release. The test names are the test
      - None for 2.0, whose room is exact on both reviews' unit benches. An
        RTL assertion that ``room[k]`` equals ``count + staged_count + k <
        DEPTH`` is proposed for a later base.
-     - open (an RTL assertion after this release). A first version, tried
-       on the locked bench in run r15's time, failed in every run at time 0,
+     - open (an RTL assertion after this release). A first version, run
+       on the locked bench beside run r15, failed in every run at time 0,
        before any reset, because the simulator starts the room flags at 0.
        It needs a check that the reset has been seen.
    * - D6

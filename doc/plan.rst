@@ -772,8 +772,9 @@ delay and by the two buffer levels of its entry's branch. Run r14 took the
 branch away (each gate an ICGx4 driving its 19 flops, with no tree behind
 it), and the tree builder then clocked the gates 24 ps later on average and
 gave the enables 17 ps more after repair. The entries' clock slew rose to
-128 ps at SS, against sign-off's 60 ps, and the entries spread over 96 ps,
-so the stock tree stays.
+128 ps at SS, against sign-off's 60 ps, and the entries spread over 96 ps.
+The tree builder's level balancing built the stock tree again, so the stock
+tree stays.
 
 Walker decode
 ~~~~~~~~~~~~~

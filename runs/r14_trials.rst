@@ -120,9 +120,12 @@ wire, and the tree builder then clocks the gates about 24 ps later on
 average. The enables gain 17 ps after repair, but the clock slew at the
 entries is twice sign-off's 60 ps, the entries spread over 96 ps, and 55
 registers, most of them entry flops, lie up to 54 ps from the mean arrival, beyond the 5% that the
-tree stage's port-register report allows. The change was not kept. The
-stock tree stays, with the enables at +42.2 ps in the final database of run
-r13, and the item stays open.
+tree stage's port-register report allows. The change was not kept. A
+third trial on the same placement, the tree builder's own level balancing
+(``clock_tree_synthesis -balance_levels``), built the same tree as the stock
+command: the gates at 248.1 ps on average and the worst enable at -8.6 ps
+before repair. The stock tree stays, with the enables at +42.2 ps in the
+final database of run r13, and the item stays open.
 
 Not run
 -------

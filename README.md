@@ -44,7 +44,7 @@ Releases 1.0 and 1.1 are not built from the 2.0 tree. Their figures are in `runs
 
 | Item | Reason |
 |---|---|
-| Leaf-queue clock gates not balanced with the node registers | The entry gates stand at the head of their branches, clocked about 120 ps before the staging register. Their enables start at registers and have at least +42.2 ps at SS. Without a tree behind each gate the tree builder clocked them 24 ps later, but the entries' clock slew rose to 128 ps against 60 (run r14), so the stock tree stays. |
+| Leaf-queue clock gates not balanced with the node registers | The entry gates stand at the head of their branches, clocked about 120 ps before the staging register. Their enables start at registers and have at least +42.2 ps at SS. Three ways were tried: the staged push, which took the decode off the enables (run r12), no tree behind each gate, which let the tree builder clock the gates 24 ps later but raised the entries' clock slew to 128 ps against 60, and the tree builder's level balancing, which built the stock tree again (run r14). The stock tree stays. |
 | Five placed path families within 5% of 833 ps left in the RTL | The span writer's mark lookahead (+28.8 and +33.5 ps), `cmd_data` to the reserved flag (+35.4), `loop_sample` (+40.4) and the walker's age order (+40.4), at placement before any timing repair. RTL changes took four of them off (run r14), but their release trial missed setup by 43.4 ps at global routing on `cmd_valid` into the command port's head gate (run r16). With the command port's gate enables from registers as well, placement read +40.7 ps and global routing +24.0 ps, and a 7.4 ps hold miss at a load-port input stopped it before detailed routing (run r17). Release 2.0 carries none of them (*Care-area rasterizer plan*, Release 2.0). |
 | Design review rows D1, D2, D5, D6 | Each needs a new bench test or an RTL assertion. The bench of 2.0 is locked. An assertion for D5 (room equal to `count + staged_count + k < DEPTH`) failed in every bench run at time 0, before any reset, because the simulator starts the room flags at 0, so it needs a check that the reset has been seen, and it was left out. Mutant check survivor 7 (`base_end[3]` stuck at 0) is row D6 (*Care-area rasterizer design review*). |
 | Tile-end timing of 2.0 (row D2) | A tile-end record decoded one cycle before the writer's last row retires two cycles later than in 1.1, so that tile interval would read 66. The workload does not reach this phase. |

@@ -53,7 +53,7 @@ Releases 1.0 and 1.1 are not built from the 2.0 tree. Their figures are in `runs
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 1,046 s on `766ac83`, the last commit that CI read, in 1,001 s on `eccb060`, its first four minutes beside the last hand-off step of run r13, and in 912 s on `6b68a3d` beside a release run (run r12).
+The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 878 s on `5ef3c58` (records of run r15), in 1,046 s on `766ac83`, the last commit that CI read, in 1,001 s on `eccb060`, its first four minutes beside the last hand-off step of run r13, and in 912 s on `6b68a3d` beside a release run (run r12).
 
 ```
 make release          # build, both sign-offs, own checks, hand-off set in build/handoff/2.0 (about four hours)

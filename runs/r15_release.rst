@@ -6,7 +6,7 @@ empty build folder, at eight threads, from 08:19 to 11:30 UTC (191 minutes).
 It ran in one go: it synthesized, placed and routed the 2.0 database at
 833 ps, ran the timing ECO stage, signed the database off at both grades
 with every own check, and wrote the hand-off set ``build/handoff/2.0``. Runs
-r16 and r17 and a bench run shared the machine from 09:34 UTC on. Then
+r16 and r17 and a bench run ran beside it from 09:34 UTC on. Then
 ``signoff run ... --release`` ran on both levels side by side on the same
 build, each with its own ``--out``, from 11:11 to 11:48 UTC, partly beside
 the hand-off step.

@@ -859,3 +859,53 @@ RTL freeze of 2.0
 The RTL of 2.0 is frozen from commit ``24ed906`` on, with placed timing
 +28.8 ps at 833 ps and the outline of 1.0. After it, an RTL change needs a
 reason from a report, a review or a failing test.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new base on the RTL of release 2.0, built at 833 ps and
+signed off at both grades on one database. Its function at the ports equals
+2.0's apart from ``ID``, which reads 0x43520004, and the tile-end timing
+below. Its outline and pins are those of 2.0. It adds a spare-cell reserve
+for a later fix in the routing layers and vias alone.
+
+Tile end and the next tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.0 a record reaches the queue's head two cycles after its node's
+decode, one cycle in the staging register and one in the entries. A tile
+whose last node (all EMPTY) is decoded at W-1, where W is the cycle of the
+writer's last row, therefore retires at W+2, and that tile reads 66 cycles.
+Retiring it at W alone moves the loss onto the next tile. Its context
+becomes oldest at W, and its first record would reach the writer at W+2.
+The tile rate is a property of consecutive tiles, so 2.1 removes the extra
+cycle in three places, all inside the lane and outside the fetch loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Change
+     - Effect
+   * - Head from the staging register
+     - When fewer than two records are written in the entries, ``head`` and
+       ``second`` are taken from the staging register. The selects are
+       registers (``first_live``, ``second_live`` and one-hot staging
+       selects, all formed from the next count), so the head multiplexer
+       gains two inputs and no level. A record reaches the head one cycle
+       after its decode, as in 1.1, and a tile-end record decoded at W-1
+       closes the tile at W.
+   * - Close on an idle writer
+     - A tile-end record that reaches the head while the writer holds no
+       record and waits for no exchange retires the tile in that cycle,
+       instead of being loaded and retired one cycle later.
+   * - Push straight to the writer at an exchange
+     - In a cycle in which the writer takes a record, the buffers are
+       exchanged and the queue has no record left to give, the writer loads
+       the walker's first pushed record directly (``bypass``). The queue
+       still stages and writes the whole push, and drops that record in the
+       next cycle by moving ``first`` one entry further (``skip``). The next
+       context, which becomes oldest in the cycle of the last row, thus
+       writes its first row in the cycle after it. The exchange clears the
+       new buffer's marks, so ``fresh`` is 1 and the writer's mark
+       lookahead does not see the bypassed record.

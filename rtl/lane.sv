@@ -78,6 +78,7 @@ module lane #(
   logic [18:0] second;
   logic        second_valid;
   logic [1:0]  pop_count;
+  logic        bypass;
 
   leaf_queue #(
     .DEPTH (LEAF_QUEUE_DEPTH)
@@ -88,6 +89,7 @@ module lane #(
     .push_count   (push_count),
     .push_record  (push_record),
     .pop_count    (pop_count),
+    .bypass       (bypass),
     .head         (head),
     .head_valid   (head_valid),
     .second       (second),
@@ -119,6 +121,9 @@ module lane #(
     .second        (second),
     .second_valid  (second_valid),
     .pop_count     (pop_count),
+    .push_any      (push_count != 3'd0),
+    .push_first    (push_record[0]),
+    .bypass        (bypass),
     .class_map     (class_map),
     .exchange      (exchange),
     .finishing     (writer_finishing),

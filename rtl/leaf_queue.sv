@@ -11,6 +11,7 @@ module leaf_queue #(
   input  logic [2:0]            push_count,
   input  logic [3:0][WIDTH-1:0] push_record,
   input  logic [1:0]            pop_count,
+  input  logic                  bypass,
 
   output logic [WIDTH-1:0]      head,
   output logic                  head_valid,
@@ -31,11 +32,20 @@ module leaf_queue #(
   logic [2:0]            staged_count;
   logic [3:0][WIDTH-1:0] staged_record;
 
+  // The writer takes a push's first record straight from the walker at an exchange with the
+  // queue empty. The queue still stages and writes the whole push, and skips that record.
+  logic bypass_take;
+  logic skip;
+
+  assign bypass_take = bypass & (push_count != 3'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       staged_count <= 3'd0;
+      skip <= 1'b0;
     end else begin
       staged_count <= push_count;
+      skip <= bypass_take;
     end
   end
 
@@ -79,13 +89,25 @@ module leaf_queue #(
     assign entry[e] = stored;
   end
 
-  // Read the head and the entry after it
+  // Read the head and the entry after it, from the staging register while fewer than two
+  // records are written. The selects are registers formed from the next count.
+  logic [DEPTH-1:0] first_live;
+  logic [DEPTH-1:0] second_live;
+  logic [1:0]       head_staged;
+  logic [2:0]       second_staged;
+
   always_comb begin
     head = '0;
     second = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head = head | (first[e] ? entry[e] : '0);
-      second = second | (first[(e - 1 + DEPTH) % DEPTH] ? entry[e] : '0);
+      head = head | (first_live[e] ? entry[e] : '0);
+      second = second | (second_live[e] ? entry[e] : '0);
+    end
+    for (int j = 0; j < 2; j++) begin
+      head = head | (head_staged[j] ? staged_record[j] : '0);
+    end
+    for (int j = 0; j < 3; j++) begin
+      second = second | (second_staged[j] ? staged_record[j] : '0);
     end
   end
 
@@ -102,7 +124,7 @@ module leaf_queue #(
         if (staged_count == 3'(k)) begin
           tail_next[e] = tail[(e - k + DEPTH) % DEPTH];
         end
-        if (k <= 2 && pop_count == 2'(k)) begin
+        if (k <= 3 && 3'(pop_count) + 3'(skip) == 3'(k)) begin
           first_next[e] = first[(e - k + DEPTH) % DEPTH];
         end
       end
@@ -113,7 +135,12 @@ module leaf_queue #(
   // staging register holds, so each room output takes the compare that many entries further on.
   logic [7:0] room_wide;
 
-  assign count_next = count + COUNT_BITS'(staged_count) - COUNT_BITS'(pop_count);
+  assign count_next = count + COUNT_BITS'(staged_count) - COUNT_BITS'(pop_count) - COUNT_BITS'(skip);
+
+  // Count the records visible in the next cycle, the push less a bypassed record
+  logic [COUNT_BITS:0] visible_next;
+
+  assign visible_next = (COUNT_BITS + 1)'(count_next) + (COUNT_BITS + 1)'(push_count) - (COUNT_BITS + 1)'(bypass_take);
 
   always_comb begin
     room = '0;
@@ -131,13 +158,22 @@ module leaf_queue #(
       count <= '0;
       head_valid <= 1'b0;
       second_valid <= 1'b0;
+      first_live <= '0;
+      second_live <= '0;
+      head_staged <= '0;
+      second_staged <= '0;
       room_wide <= 8'hff;
     end else begin
       tail <= tail_next;
       first <= first_next;
       count <= count_next;
-      head_valid <= count_next != '0;
-      second_valid <= count_next > COUNT_BITS'(1);
+      head_valid <= visible_next != '0;
+      second_valid <= visible_next > (COUNT_BITS + 1)'(1);
+      first_live <= (count_next != '0) ? first_next : '0;
+      second_live <= (count_next > COUNT_BITS'(1)) ? {first_next[DEPTH-2:0], first_next[DEPTH-1]} : '0;
+      head_staged <= (count_next == '0) ? {bypass, ~bypass} : 2'b00;
+      second_staged <= (count_next == '0) ? {bypass, ~bypass, 1'b0} :
+                       ((count_next == COUNT_BITS'(1)) ? {1'b0, bypass, ~bypass} : 3'b000);
       for (int k = 0; k < 8; k++) begin
         room_wide[k] <= count_next < COUNT_BITS'(DEPTH - k);
       end
@@ -147,10 +183,32 @@ module leaf_queue #(
   // Check the queue bounds
   always @(posedge clk) begin
     if (!rst) begin
-      assert (COUNT_BITS'(pop_count) <= count);
+      assert ((COUNT_BITS + 1)'(pop_count) + (COUNT_BITS + 1)'(skip) <= (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(staged_count));
       assert (push_count == 3'd0 || room[2'(push_count - 3'd1)]);
       assert (push_count <= 3'd4 && staged_count <= 3'd4);
       assert ((COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(staged_count) <= (COUNT_BITS + 1)'(DEPTH));
+      assert (!skip || (count == '0 && staged_count != 3'd0));
+      assert (!bypass_take || count_next == '0);
+    end
+  end
+
+  // Check each room flag against its definition once a reset has been seen, because the
+  // flags hold no defined value before it. Synthesis drops the unread register.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (room[k] == ((COUNT_BITS + 3)'(count) + (COUNT_BITS + 3)'(staged_count) - (COUNT_BITS + 3)'(skip) + (COUNT_BITS + 3)'(k) < (COUNT_BITS + 3)'(DEPTH)));
+      end
     end
   end
 

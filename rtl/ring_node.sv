@@ -21,7 +21,7 @@ module ring_node (
   input  logic [31:0] read_hold
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4352_0003;
+  localparam logic [31:0] BLOCK_ID = 32'h4352_0004;
 
   // Count the bytes of the incoming frame
   logic [2:0] byte_count;

@@ -11,6 +11,10 @@ module span_writer (
   input  logic        second_valid,
   output logic [1:0]  pop_count,
 
+  input  logic        push_any,
+  input  logic [18:0] push_first,
+  output logic        bypass,
+
   input  logic [63:0] class_map,
 
   input  logic        exchange,
@@ -46,27 +50,37 @@ module span_writer (
   assign y = current[9:5];
   assign x = current[4:0];
 
-  // Finish the record on its last row, and close the tile with a blank record behind it
+  // Finish the record on its last row, and close the tile with a blank record behind it, or at
+  // once when the blank reaches an idle writer
   logic active;
+  logic idle;
   logic last_row;
-  logic closing;
   logic done;
+  logic closing;
   logic retire;
   logic write;
   logic merge;
   logic take;
+  logic ready;
   logic load;
 
   assign active = current_valid & ~waiting;
+  assign idle = ~current_valid & ~waiting;
   assign last_row = blank | (row == (4'hF >> level));
-  assign closing = head_valid & head[18] & ~last;
   assign done = active & last_row;
-  assign retire = done & (last | closing);
+  assign closing = head_valid & head[18];
+  assign merge = closing & ((done & ~last) | idle);
+  assign retire = (done & last) | merge;
   assign write = active & ~blank;
-  assign merge = done & closing;
   assign take = ~current_valid | done;
-  assign load = take & (merge ? second_valid : head_valid);
+  assign ready = merge ? second_valid : head_valid;
+  assign load = take & (ready | (bypass & push_any));
   assign pop_count = ~take ? 2'd0 : (merge ? {second_valid, ~second_valid} : {1'b0, head_valid});
+
+  // Take the walker's first record straight from the push when the buffers are exchanged and
+  // the queue has nothing to give. The exchange clears the new buffer's marks, so the mark
+  // lookahead below need not see that record.
+  assign bypass = take & exchange & ~ready;
 
   // Step through the rows of the record
   logic [3:0] next_row;
@@ -77,14 +91,18 @@ module span_writer (
 
   clock_gate u_current_gate (
     .clk     (clk),
-    .enable  (load),
+    .enable  (take),
     .rst     (rst),
     .scan_en (scan_en),
     .gclk    (current_clk)
   );
 
   always_ff @(posedge current_clk) begin
-    current <= merge ? second : head;
+    if (bypass) begin
+      current <= push_first;
+    end else begin
+      current <= merge ? second : head;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -128,8 +146,11 @@ module span_writer (
   logic        next_marked;
   logic [63:0] writer_marks;
 
-  assign next_y = ~load ? y : (merge ? second[9:5] : head[9:5]);
-  assign next_right = ~load ? x[4] : (merge ? second[4] : head[4]);
+  logic load_queue;
+
+  assign load_queue = take & ready;
+  assign next_y = ~load_queue ? y : (merge ? second[9:5] : head[9:5]);
+  assign next_right = ~load_queue ? x[4] : (merge ? second[4] : head[4]);
   assign next_address = {next_y | {1'b0, next_row}, next_right};
   assign writer_marks = buffer ? written[1] : written[0];
   assign next_marked = writer_marks[next_address];

@@ -541,7 +541,13 @@ of ``ID``. Read ``ID`` to tell the releases apart.
      - ``ID``
      - RO
      - 0x43520003
-     - from 2.0
+     - 2.0
+     - block identification
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x43520004
+     - from 2.1
      - block identification
    * - 0x01
      - ``CLASS_MAP_LO``

@@ -426,7 +426,7 @@ proc pin_slack {pin delay scene} {
 # taken from the one-corner report before any change, and each round adds one buffer where the
 # corrected slack is still short, as long as the endpoint keeps the setup margin.
 set hold_buffer BUFx2_ASAP7_75t_R
-set hold_target_ps 5.0
+set hold_target_ps $hold_margin_ps
 set hold_chain_limit 6
 set hold_count 0
 set hold_offsets {}

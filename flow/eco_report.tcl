@@ -30,13 +30,16 @@ foreach clock [all_clocks] {
 }
 puts "eco_report: $stage, mode $mode, corner $corner, $design_name with $result_dir/$stage.spef"
 
-# Collect setup misses at SS and hold misses at FF
+# Collect setup misses at SS, and hold endpoints at FF below the flow's hold margin. The
+# earlier stages repair hold on estimated wires, which read up to 12 ps optimistic here, so
+# the margin is held on the extracted database.
 set lines {}
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
 set delay [expr {$corner eq "SS" ? "max" : "min"}]
-foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+set threshold [expr {$corner eq "SS" ? 0.0 : $hold_margin_ps}]
+foreach path [find_timing_paths -path_delay $delay -slack_max $threshold -group_path_count 1000000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    if {[get_property $path slack] >= 0} {
+    if {[get_property $path slack] >= $threshold} {
         continue
     }
     set clock [get_property $path endpoint_clock]
@@ -44,7 +47,7 @@ foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_coun
         [get_property $path slack] [get_full_name [get_property $path startpoint]] \
         [expr {$clock eq "" ? "-" : [get_name $clock]}]]
 }
-puts "eco_report: [llength $lines] $check endpoints below zero slack"
+puts "eco_report: [llength $lines] $check endpoints below $threshold ps of slack"
 
 # Collect the pins over their slew, capacitance and fanout limits
 set check_file $out.checks

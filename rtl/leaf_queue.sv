@@ -91,8 +91,8 @@ module leaf_queue #(
 
   // Read the head and the entry after it, from the staging register while fewer than two
   // records are written. The selects are registers formed from the next count.
-  logic [DEPTH-1:0] first_live;
-  logic [DEPTH-1:0] second_live;
+  logic             head_written;
+  logic             second_written;
   logic [1:0]       head_staged;
   logic [2:0]       second_staged;
 
@@ -100,8 +100,8 @@ module leaf_queue #(
     head = '0;
     second = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head = head | (first_live[e] ? entry[e] : '0);
-      second = second | (second_live[e] ? entry[e] : '0);
+      head = head | ((head_written & first[e]) ? entry[e] : '0);
+      second = second | ((second_written & first[(e - 1 + DEPTH) % DEPTH]) ? entry[e] : '0);
     end
     for (int j = 0; j < 2; j++) begin
       head = head | (head_staged[j] ? staged_record[j] : '0);
@@ -137,10 +137,19 @@ module leaf_queue #(
 
   assign count_next = count + COUNT_BITS'(staged_count) - COUNT_BITS'(pop_count) - COUNT_BITS'(skip);
 
-  // Count the records visible in the next cycle, the push less a bypassed record
-  logic [COUNT_BITS:0] visible_next;
+  // Flag the records visible in the next cycle, written or staged, from terms that leave the
+  // late push count and pop count to the last gates
+  logic [COUNT_BITS-1:0] occupied;
+  logic                  written_one;
+  logic                  written_two;
+  logic                  staged_one;
+  logic                  staged_two;
 
-  assign visible_next = (COUNT_BITS + 1)'(count_next) + (COUNT_BITS + 1)'(push_count) - (COUNT_BITS + 1)'(bypass_take);
+  assign occupied = count + COUNT_BITS'(staged_count) - COUNT_BITS'(skip);
+  assign written_one = occupied > COUNT_BITS'(pop_count);
+  assign written_two = occupied > COUNT_BITS'(pop_count) + COUNT_BITS'(1);
+  assign staged_one = bypass ? push_count > 3'd1 : push_count != 3'd0;
+  assign staged_two = bypass ? push_count > 3'd2 : push_count > 3'd1;
 
   always_comb begin
     room = '0;
@@ -158,8 +167,8 @@ module leaf_queue #(
       count <= '0;
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-      first_live <= '0;
-      second_live <= '0;
+      head_written <= 1'b0;
+      second_written <= 1'b0;
       head_staged <= '0;
       second_staged <= '0;
       room_wide <= 8'hff;
@@ -167,13 +176,13 @@ module leaf_queue #(
       tail <= tail_next;
       first <= first_next;
       count <= count_next;
-      head_valid <= visible_next != '0;
-      second_valid <= visible_next > (COUNT_BITS + 1)'(1);
-      first_live <= (count_next != '0) ? first_next : '0;
-      second_live <= (count_next > COUNT_BITS'(1)) ? {first_next[DEPTH-2:0], first_next[DEPTH-1]} : '0;
-      head_staged <= (count_next == '0) ? {bypass, ~bypass} : 2'b00;
-      second_staged <= (count_next == '0) ? {bypass, ~bypass, 1'b0} :
-                       ((count_next == COUNT_BITS'(1)) ? {1'b0, bypass, ~bypass} : 3'b000);
+      head_valid <= written_one | staged_one;
+      second_valid <= written_two | (written_one & staged_one) | staged_two;
+      head_written <= written_one;
+      second_written <= written_two;
+      head_staged <= ~written_one ? {bypass, ~bypass} : 2'b00;
+      second_staged <= ~written_one ? {bypass, ~bypass, 1'b0} :
+                       (~written_two ? {1'b0, bypass, ~bypass} : 3'b000);
       for (int k = 0; k < 8; k++) begin
         room_wide[k] <= count_next < COUNT_BITS'(DEPTH - k);
       end

@@ -56,10 +56,11 @@ module span_writer (
   logic idle;
   logic last_row;
   logic done;
-  logic closing;
+  logic open_end;
+  logic merge_if_blank;
+  logic merge;
   logic retire;
   logic write;
-  logic merge;
   logic take;
   logic ready;
   logic load;
@@ -68,12 +69,13 @@ module span_writer (
   assign idle = ~current_valid & ~waiting;
   assign last_row = blank | (row == (4'hF >> level));
   assign done = active & last_row;
-  assign closing = head_valid & head[18];
-  assign merge = closing & ((done & ~last) | idle);
+  assign open_end = (done & ~last) | idle;
+  assign merge_if_blank = head_valid & open_end;
+  assign merge = head[18] & merge_if_blank;
   assign retire = (done & last) | merge;
   assign write = active & ~blank;
   assign take = ~current_valid | done;
-  assign ready = merge ? second_valid : head_valid;
+  assign ready = (head[18] & merge_if_blank) ? second_valid : head_valid;
   assign load = take & (ready | (bypass & push_any));
   assign pop_count = ~take ? 2'd0 : (merge ? {second_valid, ~second_valid} : {1'b0, head_valid});
 
@@ -146,11 +148,25 @@ module span_writer (
   logic        next_marked;
   logic [63:0] writer_marks;
 
-  logic load_queue;
+  // Select the next record's place for either value of the head's blank bit, which comes
+  // last, so that the bit meets only the final multiplexer
+  logic        take_second_if_blank;
+  logic        take_head_if_blank;
+  logic        take_head_if_leaf;
+  logic [4:0]  next_y_if_blank;
+  logic [4:0]  next_y_if_leaf;
+  logic        next_right_if_blank;
+  logic        next_right_if_leaf;
 
-  assign load_queue = take & ready;
-  assign next_y = ~load_queue ? y : (merge ? second[9:5] : head[9:5]);
-  assign next_right = ~load_queue ? x[4] : (merge ? second[4] : head[4]);
+  assign take_second_if_blank = take & merge_if_blank & second_valid;
+  assign take_head_if_blank = take & head_valid & ~merge_if_blank;
+  assign take_head_if_leaf = take & head_valid;
+  assign next_y_if_blank = take_second_if_blank ? second[9:5] : (take_head_if_blank ? head[9:5] : y);
+  assign next_right_if_blank = take_second_if_blank ? second[4] : (take_head_if_blank ? head[4] : x[4]);
+  assign next_y_if_leaf = take_head_if_leaf ? head[9:5] : y;
+  assign next_right_if_leaf = take_head_if_leaf ? head[4] : x[4];
+  assign next_y = head[18] ? next_y_if_blank : next_y_if_leaf;
+  assign next_right = head[18] ? next_right_if_blank : next_right_if_leaf;
   assign next_address = {next_y | {1'b0, next_row}, next_right};
   assign writer_marks = buffer ? written[1] : written[0];
   assign next_marked = writer_marks[next_address];

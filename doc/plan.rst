@@ -888,13 +888,12 @@ cycle in three places, all inside the lane and outside the fetch loop.
    * - Change
      - Effect
    * - Head from the staging register
-     - When fewer than two records are written in the entries, ``head`` and
-       ``second`` are taken from the staging register. The selects are
-       registers (``first_live``, ``second_live`` and one-hot staging
-       selects, all formed from the next count), so the head multiplexer
-       gains two inputs and no level. A record reaches the head one cycle
-       after its decode, as in 1.1, and a tile-end record decoded at W-1
-       closes the tile at W.
+     - While fewer than two records are written in the entries, ``head`` and
+       ``second`` come from the staging register. The selects are registers
+       formed from the next count (``head_written``, ``second_written`` and
+       one-hot staging selects), so the head multiplexer gains inputs and no
+       level. A record reaches the head one cycle after its decode, as in
+       1.1, and a tile-end record decoded at W-1 closes the tile at W.
    * - Close on an idle writer
      - A tile-end record that reaches the head while the writer holds no
        record and waits for no exchange retires the tile in that cycle,
@@ -908,4 +907,49 @@ cycle in three places, all inside the lane and outside the fetch loop.
        context, which becomes oldest in the cycle of the last row, thus
        writes its first row in the cycle after it. The exchange clears the
        new buffer's marks, so ``fresh`` is 1 and the writer's mark
-       lookahead does not see the bypassed record.
+       lookahead need not see the bypassed record.
+
+The fetch loop, the walker and its age order are unchanged, and no new
+signal enters the walker's decision. The new paths from the walker's decode
+end at the writer's ``current`` register (the pushed record, through one
+multiplexer) and at ``current_valid``, ``head_valid`` and ``second_valid``
+(the push count, through two gates), beside the existing paths into the
+staging register.
+
+The head's blank bit now comes from the staging register or the entries and
+decides the merge, the load and the pop. In a first placement at four
+threads the writer's ``fresh`` lookahead fell to -30.1 ps. The writer
+therefore looks up the marks of the held record and of both queue records in
+parallel, each with a write to the same word in the same cycle, and the
+blank bit picks the result at the last gate (the span writer change of run
+r14). The queue's valid flags take the pop count and the push count only in
+their last gates.
+
+Carried changes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Change
+     - Joined
+     - Reason
+   * - span writer looks up the three candidate words in parallel (run r14)
+     - yes
+     - It takes the ``fresh`` family, which the head from the staging
+       register lengthened, off at placement.
+   * - loop monitor compared in pairs, ``oldest`` formed for both values of
+       ``finish`` (run r14)
+     - no
+     - Their families sit at +20.2 ps and above in the 2.1 placement at four
+       threads without them, and mutant survivors 2 and 21 in that code have
+       no test yet.
+   * - command port gate enables from registers (run r17)
+     - no
+     - Run r17 stopped on a 7.4 ps hold miss at a load-port input after
+       global routing, and 2.1 changes nothing at the command port.
+   * - staging register reduced to the node's fields (row D3)
+     - no
+     - The head now reads the staging register, so forming the records
+       after it would put the record decode on the head path.

@@ -1010,6 +1010,104 @@ module care_raster_tb;
                      worst_lane, worst));
     check_counters("slot counters");
     fetch_counter_carry(0);
+    tile_end_phases();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tile-end record against the writer's last row
+
+  // Walk of 16 nodes and 64 row writes that ends on trailing leafless nodes
+  // The root's three FULL quadrants give 48 writes, and the four nodes in front of the
+  // trailing ones give 4 writes each: two FULL quadrants at level 3, one at level 2.
+  function automatic void trailing_walk(int trailing, ref string nodes [$]);
+    nodes = '{"FFFM", "MMMM", "MMME", "EEEE", "EEEE", "EEEE", "MMME", "EEEE", "EEEE", "EEEE",
+              "MMEE", "EEEE", "EEEE", "MMEE", "EEEE", "EEEE"};
+    for (int n = 15 - trailing; n > 11 - trailing; n--)
+      case (nodes[n])
+        "EEEE": nodes[n] = "FFEE";
+        "MMEE": nodes[n] = "MMFE";
+        default: nodes[n] = "MMMF";
+      endcase
+  endfunction
+
+  task automatic tile_end_phases();
+    string nodes [$];
+    tile_result shape;
+    int root;
+    int tiles = 12;
+    int lanes [$];
+    longint gap;
+    longint worst;
+    longint span;
+    int intervals;
+    int last_fetch;
+    string first_gaps;
+
+    for (int trailing = 1; trailing <= 8; trailing++) begin
+      trees = new(0, 1800);
+      trailing_walk(trailing, nodes);
+      root = trees.walk_tree(nodes, 4'(trailing + 2));
+      load_all();
+      wait_loads();
+
+      // Check the shape before timing it
+      shape = model.walk(root[10:0]);
+      last_fetch = 0;
+      foreach (shape.visited[k])
+        for (int q = 0; q < 4; q++)
+          if (model.store[shape.visited[k]][2*q +: 2] == STATE_FULL)
+            last_fetch = k;
+      if (shape.fetches != 16 || shape.writes != 64 || last_fetch != 15 - trailing ||
+          model.store[shape.visited[15]][7:0] != '0)
+        fail($sformatf("bench: walk with %0d trailing fetches has %0d fetches, %0d writes, last leaf at fetch %0d",
+                       trailing, shape.fetches, shape.writes, last_fetch + 1));
+
+      for (int spread = 0; spread < 2; spread++) begin
+        lanes = (spread == 0) ? '{1} : '{0, 1, 2, 3};
+        first_gaps = "";
+        foreach (lanes[k]) begin
+          last_row_cycle[lanes[k]].delete();
+          last_row_serial[lanes[k]].delete();
+        end
+        for (int t = 0; t < tiles; t++)
+          foreach (lanes[k])
+            command(lanes[k], root);
+        wait_idle(tiles * 64 * 4, 10);
+
+        // Take the intervals from the third tile on, as for the workload's figure
+        worst = 0;
+        span = 0;
+        intervals = 0;
+        foreach (lanes[k]) begin
+          if (last_row_cycle[lanes[k]].size() != tiles) begin
+            fail($sformatf("lane %0d returned %0d of %0d tiles with %0d trailing fetches",
+                           lanes[k], last_row_cycle[lanes[k]].size(), tiles, trailing));
+            continue;
+          end
+          for (int t = FILL_TILES + 1; t < tiles; t++) begin
+            gap = last_row_cycle[lanes[k]][t] - last_row_cycle[lanes[k]][t - 1];
+            if (gap > worst)
+              worst = gap;
+            if (gap > 64)
+              fail($sformatf("lane %0d tile %0d of %0d trailing fetches ends %0d cycles after the one before",
+                             lanes[k], t + 1, trailing, gap));
+          end
+          span += last_row_cycle[lanes[k]][tiles - 1] - last_row_cycle[lanes[k]][FILL_TILES];
+          intervals += tiles - 1 - FILL_TILES;
+          first_gaps = {first_gaps, $sformatf(" %0d/%0d",
+                        last_row_cycle[lanes[k]][1] - last_row_cycle[lanes[k]][0],
+                        last_row_cycle[lanes[k]][2] - last_row_cycle[lanes[k]][1])};
+        end
+        if (intervals == 0)
+          continue;
+        note($sformatf("%0d trailing fetches, %s: worst interval %0d cycles, average %.2f cycles, before the second and third tiles%s",
+                       trailing, spread == 0 ? "lane 1 alone" : "all lanes", worst,
+                       real'(span) / real'(intervals), first_gaps));
+        if (real'(span) / real'(intervals) > 64.0)
+          fail($sformatf("%0d trailing fetches: tiles every %.2f cycles on average", trailing,
+                         real'(span) / real'(intervals)));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1205,11 +1303,51 @@ module care_raster_tb;
       end
     end
 
+    child_base_ends();
     check_counters("malformed counters");
     ring_write(ADDR_STATUS, 32'hffffffff);
     status_expected = '0;
     status_free = '0;
     expect_status(6'd0, "STATUS after clearing every flag");
+  endtask
+
+  // Child bases 2044 and 2045 with one to four MIXED quadrants
+  // Only base 2045 with four MIXED quadrants reaches index 2048, the one child to drop. Each
+  // tree goes four times to every lane, so that every context of every lane decodes it.
+  task automatic child_base_ends();
+    int root;
+    logic [7:0] states;
+    int mixed;
+
+    note("child bases 2044 and 2045");
+    for (int k = 0; k < 4; k++)
+      trees.put(2044 + k, make_node(8'b01_01_01_01, 4'(k + 3), 11'd0));
+    root = trees.allocate(1);
+    for (int base = 2044; base <= 2045; base++)
+      for (int quadrants = 1; quadrants < 16; quadrants++) begin
+        states = '0;
+        mixed = 0;
+        for (int q = 0; q < 4; q++)
+          if (quadrants[q]) begin
+            states[2*q +: 2] = STATE_MIXED;
+            mixed++;
+          end else if (q % 2 == 0) begin
+            states[2*q +: 2] = STATE_FULL;
+          end
+        trees.put(root, make_node(states, 4'd2, 11'(base)));
+        load_all();
+        wait_loads();
+        for (int k = 0; k < 16; k++)
+          command(k % 4, root);
+        wait_idle(4000, 10);
+        expect_status(status_expected, $sformatf("STATUS after base %0d with MIXED quadrants %b",
+                                                 base, quadrants[3:0]));
+        if ((status_expected[FLAG_CHILD_RANGE] == 1'b1) != (base + mixed > NODE_COUNT))
+          fail($sformatf("bench: base %0d with %0d MIXED quadrants expects CHILD_RANGE %b",
+                         base, mixed, status_expected[FLAG_CHILD_RANGE]));
+        ring_write(ADDR_STATUS, 32'h0000003f);
+        status_expected = '0;
+      end
   endtask
 
   // Move the state of quadrant q to quadrant q + turn
@@ -1587,6 +1725,61 @@ module care_raster_tb;
     wait_idle(14 * 4 * 64 * 2);
     check_counters("counters after the stall");
     hold_counters();
+    room_after_push();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Leaf-queue room for a push right behind another push
+
+  // Tile whose last node pushes last_records records after leading records in front of it
+  // The writer keeps the first record, so leading - 1 entries are written when the last node
+  // decodes behind a stalled mask port.
+  function automatic int room_tile(int leading, int last_records);
+    string nodes [$];
+    string last_node;
+    nodes = '{"MMMM", "FFFF", "FFFF", "FFFF", "MFFF", "MFFF"};
+    case (leading)
+      18: nodes.push_back("MEEE");
+      19: nodes.push_back("MFEE");
+      20: nodes.push_back("MFFE");
+      default: nodes.push_back("MFFF");
+    endcase
+    last_node = (last_records == 3) ? "FFFE" : "FFFF";
+    nodes.push_back(last_node);
+    return trees.walk_tree(nodes, 4'(leading - 10));
+  endfunction
+
+  task automatic room_after_push();
+    int lane = 2;
+    int full;
+    int tile;
+
+    trees = new(0, 1800);
+    full = trees.full_tile(4'd11);
+    load_all();
+    wait_loads();
+
+    // Stall the port and let the writer finish two tiles before the third tile's records
+    // arrive, so that no pop comes between them. The fourth tile, an all-FULL root, becomes
+    // oldest in the cycle after the third tile's last node.
+    for (int last_records = 3; last_records <= 4; last_records++)
+      for (int leading = 18; leading <= 21; leading++) begin
+        tile = room_tile(leading, last_records);
+        load_all();
+        wait_loads();
+        note($sformatf("lane %0d: %0d entries written when the last node pushes %0d, then four",
+                       lane, leading - 1, last_records));
+        ready_percent[lane] = 0;
+        command(lane, full);
+        command(lane, full);
+        core_wait(400);
+        command(lane, tile);
+        command(lane, full);
+        core_wait(400);
+        ready_percent[lane] = 100;
+        wait_idle(3000, 10);
+      end
+    check_counters("counters after pushes behind pushes");
   endtask
 
   // ---------------------------------------------------------------------------

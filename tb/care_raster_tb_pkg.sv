@@ -79,6 +79,41 @@ package care_raster_tb_pkg;
       return root;
     endfunction
 
+    // Tree given by its nodes in walk order, each as the letters E, F or M of quadrants 0 to 3
+    function int walk_tree(string nodes [$], logic [3:0] region);
+      int root;
+      int position;
+      root = allocate(1);
+      position = 0;
+      place_walk(nodes, position, root, region);
+      return root;
+    endfunction
+
+    function void place_walk(string nodes [$], ref int position, input int index,
+                             input logic [3:0] region);
+      string letters;
+      logic [7:0] states;
+      int mixed;
+      int base;
+      letters = nodes[position];
+      position++;
+      states = '0;
+      mixed = 0;
+      for (int q = 0; q < 4; q++)
+        case (letters[q])
+          "F": states[2*q +: 2] = STATE_FULL;
+          "M": begin
+            states[2*q +: 2] = STATE_MIXED;
+            mixed++;
+          end
+          default: states[2*q +: 2] = STATE_EMPTY;
+        endcase
+      base = (mixed > 0) ? allocate(mixed) : int'($urandom_range(NODE_COUNT - 1));
+      put(index, make_node(states, region, base[10:0]));
+      for (int rank = 0; rank < mixed; rank++)
+        place_walk(nodes, position, base + rank, region);
+    endfunction
+
     // Well-formed tree of exactly node_count nodes, within the write and leaf budgets
     function int random_tree(int node_count, int max_writes, int max_leaves, int full_percent);
       int level [$];

@@ -31,7 +31,7 @@ package care_raster_model;
   localparam logic [7:0] ADDR_TILES        = 8'h20;
   localparam logic [7:0] ADDR_FETCHES      = 8'h24;
   localparam logic [7:0] ADDR_HOLD         = 8'h28;
-  localparam logic [31:0] ID_VALUE         = 32'h43520003;
+  localparam logic [31:0] ID_VALUE         = 32'h43520004;
   localparam logic [31:0] IDLE_AT_REST     = 32'h0000003f;
 
   // IDLE bits

@@ -209,8 +209,12 @@ test stays open and gets its test after the release. The test names are the test
      - None in the RTL, which is exact (a unit bench of 200,000 random
        cycles at depths 8 and 24 matched a scoreboard). The assertion
        ``count + staged_count <= DEPTH`` fires once a run reaches the case.
-     - open, needs a bench test: the mask port held until 17 to 20 records
-       wait, then two one-fetch all-FULL tiles in a row on one lane
+     - ``+test=stall``, pushes behind a push: with lane 2's mask port stalled
+       and the writer waiting behind two tiles, a tile whose last node pushes
+       three or four records with 17 to 20 entries written, followed by an
+       all-FULL root that becomes oldest in the next cycle. It passes on the
+       2.0 RTL. A copy with ``room_wide[7]`` stuck at 1 fails it at the
+       assertion when 17 entries are written and both pushes are four.
    * - D2
      - A tile-end record now reaches the queue's head one cycle later. When
        the writer is paced by the buffer exchange, the last node (all EMPTY)
@@ -218,14 +222,25 @@ test stays open and gets its test after the release. The test names are the test
        the tile retires at X+64 in 1.1 and at X+66 in 2.0, so that tile
        interval reads 66. The workload does not reach this phase (the
        merges and tile ends equal 1.1's, and the interval reads 64.00).
-     - minor
+     - serious
      - The plan's Tile rate section states that the tile-end record must be
        decoded at least two cycles before the leaf's last row. A fix in the
        RTL (``closing`` also seeing a blank record in the staging register)
        is left for a later base.
-     - open, needs a bench test: a 16-fetch tree of 64 row writes that ends
-       on an all-EMPTY node, phased so that the last decode falls one cycle
-       before the writer's last row
+     - open. ``+test=slots``, tile ends against the writer, runs twelve
+       16-fetch tiles of 64 row writes that end on one to eight leafless
+       nodes after the last FULL leaf, on lane 1 alone and on all lanes. On
+       the 2.0 RTL and on the 1.1 RTL every interval from the third tile
+       reads 64 cycles (average 64.00). The case does not reach the row's
+       phase. Probed inside the RTL, the last decode falls 6 cycles before
+       the writer's last row with all lanes loaded, and it moves 3 cycles
+       earlier with each tile on lane 1 alone. Of 350 random trees of this
+       kind on all lanes, none came closer than 3 cycles. The first record of a tile
+       reaches the writer 3 cycles after the tile's first decode, and its
+       64 row writes then take 64 cycles, while the 16 fetches end within
+       63 cycles of that decode. A tile of 64 row writes therefore cannot
+       decode its last node one cycle before the last row unless a load
+       takes one of its slots.
    * - D3
      - ``staged_record`` holds 76 flops a lane that load in every cycle
        without a clock gate. With the fixed 1.0 outline the starting
@@ -266,5 +281,11 @@ test stays open and gets its test after the release. The test names are the test
      - minor
      - None in the RTL, which both reviews worked by hand for bases 2044 to
        2047 with one to four MIXED quadrants.
-     - open, needs a bench test: both trees in ``+test=malformed``
+     - ``+test=malformed``, child bases 2044 and 2045: a root with base 2044
+       or 2045 and each of the 15 sets of MIXED quadrants goes four times to
+       every lane, and the rows, ``STATUS`` and ``FETCHES_L`` are checked
+       against the model. It passes on the 2.0 RTL. A copy with
+       ``base_end[3]`` stuck at 0 in lane 2's context 0 fails it: with base
+       2045 and four MIXED quadrants that context walks node 0 as the fourth
+       child, and the lane's rows differ from the model.
 

@@ -231,16 +231,18 @@ test stays open and gets its test after the release. The test names are the test
        16-fetch tiles of 64 row writes that end on one to eight leafless
        nodes after the last FULL leaf, on lane 1 alone and on all lanes. On
        the 2.0 RTL and on the 1.1 RTL every interval from the third tile
-       reads 64 cycles (average 64.00). The case does not reach the row's
-       phase. Probed inside the RTL, the last decode falls 6 cycles before
-       the writer's last row with all lanes loaded, and it moves 3 cycles
-       earlier with each tile on lane 1 alone. Of 350 random trees of this
-       kind on all lanes, none came closer than 3 cycles. The first record of a tile
-       reaches the writer 3 cycles after the tile's first decode, and its
-       64 row writes then take 64 cycles, while the 16 fetches end within
-       63 cycles of that decode. A tile of 64 row writes therefore cannot
-       decode its last node one cycle before the last row unless a load
-       takes one of its slots.
+       reads 64 cycles (average 64.00). Release 1.0 was not run, but its
+       walker, leaf queue, span writer and reader are those of 1.1, whose
+       change only added the ``ID`` and ``IDLE`` terms. The case does not
+       reach the row's phase. Probed inside the RTL, the last decode falls
+       6 cycles before the writer's last row with all lanes loaded, and it
+       moves 3 cycles earlier with each tile on lane 1 alone. Of 350 random
+       trees of this kind on all lanes, none came closer than 3 cycles. The
+       first record of a tile reaches the writer 3 cycles after the tile's
+       first decode, and its 64 row writes then take 64 cycles, while the
+       16 fetches end within 63 cycles of that decode. A tile of 64 row
+       writes therefore cannot decode its last node one cycle before the
+       last row unless a load takes one of its slots.
    * - D3
      - ``staged_record`` holds 76 flops a lane that load in every cycle
        without a clock gate. With the fixed 1.0 outline the starting

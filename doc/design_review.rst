@@ -215,6 +215,8 @@ test stays open and gets its test after the release. The test names are the test
        all-FULL root that becomes oldest in the next cycle. It passes on the
        2.0 RTL. A copy with ``room_wide[7]`` stuck at 1 fails it at the
        assertion when 17 entries are written and both pushes are four.
+       With assertions off, as in the mutant check and the gate-level runs,
+       the same copy fails on the rows of the overwritten tile.
    * - D2
      - A tile-end record now reaches the queue's head one cycle later. When
        the writer is paced by the buffer exchange, the last node (all EMPTY)

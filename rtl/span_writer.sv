@@ -141,41 +141,51 @@ module span_writer (
   end
 
   // Look up the next cycle's word one cycle ahead, to keep the mark lookup off the macro pins.
-  // A write to that same word in this cycle, and a buffer swap, are taken into account.
-  logic [4:0]  next_y;
-  logic        next_right;
-  logic [5:0]  next_address;
-  logic        next_marked;
+  // The held record and both queue records are looked up in parallel, each with a write to
+  // the same word in this cycle, and the head's blank bit, which comes last, picks the result.
+  // A loaded record starts on row 0 with no row term, because row is 0 whenever no record is
+  // held and returns to 0 at the edge that finishes one.
   logic [63:0] writer_marks;
-
-  // Select the next record's place for either value of the head's blank bit, which comes
-  // last, so that the bit meets only the final multiplexer
+  logic [5:0]  stay_address;
+  logic [5:0]  head_address;
+  logic [5:0]  second_address;
+  logic        stay_marked;
+  logic        head_marked;
+  logic        second_marked;
   logic        take_second_if_blank;
   logic        take_head_if_blank;
   logic        take_head_if_leaf;
-  logic [4:0]  next_y_if_blank;
-  logic [4:0]  next_y_if_leaf;
-  logic        next_right_if_blank;
-  logic        next_right_if_leaf;
+  logic        marked_if_blank;
+  logic        marked_if_leaf;
+  logic        next_marked;
+
+  assign writer_marks = buffer ? written[1] : written[0];
+  assign stay_address = {y | {1'b0, next_row}, x[4]};
+  assign head_address = {head[9:5], head[4]};
+  assign second_address = {second[9:5], second[4]};
+  assign stay_marked = writer_marks[stay_address] | (write & (write_address == stay_address));
+  assign head_marked = writer_marks[head_address] | (write & (write_address == head_address));
+  assign second_marked = writer_marks[second_address] | (write & (write_address == second_address));
 
   assign take_second_if_blank = take & merge_if_blank & second_valid;
   assign take_head_if_blank = take & head_valid & ~merge_if_blank;
   assign take_head_if_leaf = take & head_valid;
-  assign next_y_if_blank = take_second_if_blank ? second[9:5] : (take_head_if_blank ? head[9:5] : y);
-  assign next_right_if_blank = take_second_if_blank ? second[4] : (take_head_if_blank ? head[4] : x[4]);
-  assign next_y_if_leaf = take_head_if_leaf ? head[9:5] : y;
-  assign next_right_if_leaf = take_head_if_leaf ? head[4] : x[4];
-  assign next_y = head[18] ? next_y_if_blank : next_y_if_leaf;
-  assign next_right = head[18] ? next_right_if_blank : next_right_if_leaf;
-  assign next_address = {next_y | {1'b0, next_row}, next_right};
-  assign writer_marks = buffer ? written[1] : written[0];
-  assign next_marked = writer_marks[next_address];
+  assign marked_if_blank = take_second_if_blank ? second_marked : (take_head_if_blank ? head_marked : stay_marked);
+  assign marked_if_leaf = take_head_if_leaf ? head_marked : stay_marked;
+  assign next_marked = head[18] ? marked_if_blank : marked_if_leaf;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fresh <= 1'b1;
     end else begin
-      fresh <= exchange | ~(next_marked | (write & (write_address == next_address)));
+      fresh <= exchange | ~next_marked;
+    end
+  end
+
+  // Check the row invariant that the loaded lookups rely on
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (current_valid || row == 4'd0);
     end
   end
 

@@ -269,13 +269,16 @@ test stays open and gets its test after the release. The test names are the test
        low while entries are free would pass every bench run and show only
        as more held cycles in ``fetch_hold_cycles``, which has no limit.
      - minor
-     - None for 2.0, whose room is exact on both reviews' unit benches. An
-       RTL assertion that ``room[k]`` equals ``count + staged_count + k <
-       DEPTH`` is proposed for a later base.
-     - open (an RTL assertion after this release). A first version, run
-       on the locked bench beside run r15, failed in every run at time 0,
-       before any reset, because the simulator starts the room flags at 0.
-       It needs a check that the reset has been seen.
+     - None for 2.0, whose room is exact on both reviews' unit benches.
+       From 2.1 the leaf queue asserts in every cycle that ``room[k]``
+       equals ``count + staged_count - skip + k < DEPTH``, armed once the
+       queue's reset has been seen (``reset_seen``, a register that
+       synthesis drops).
+     - The RTL assertion, in all twelve bench runs. It passed in every run
+       of the 2.1 RTL, and with the room flags built one entry short
+       (``count_next < DEPTH - k - 1``) in a scratch copy it failed in
+       eleven of the twelve runs, the first at 1,051 ns in
+       ``+test=workload``.
    * - D6
      - No tree of the bench tests ``base_end[3]`` alone: base 2045 with four
        MIXED quadrants, where only index 2048 must be dropped, and base 2044

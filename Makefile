@@ -29,7 +29,7 @@ CONSTRAINTS := constraints/care_raster.sdc constraints/care_raster_func.sdc cons
 	constraints/care_raster_1200_func.sdc constraints/care_raster_1200_shift.sdc constraints/care_raster_flow.sdc \
 	/opt/signoff/sdc.tcl
 
-.PHONY: all platform synth floorplan scan place check-floorplan check-floorplan-selftest \
+.PHONY: all platform synth floorplan scan spares place check-floorplan check-floorplan-selftest \
 	test-withdrawn-macro clean-flow
 
 all: place
@@ -54,8 +54,13 @@ scan: floorplan
 		$(OPENROAD) flow/scan.tcl
 	@grep "scan: " $(RESULT_DIR)/logs/3_scan.log
 
-place: scan
-	@$(STAGE) 4_place $(RESULT_DIR)/4_place.odb $(RESULT_DIR)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/pass_bands.tcl flow/layout_boxes.tcl \
+spares: scan
+	@$(STAGE) 3_spares $(RESULT_DIR)/3_spares.odb $(RESULT_DIR)/3_scan.odb flow/spares.tcl flow/pass_bands.tcl $(SETTINGS) -- \
+		$(OPENROAD) flow/spares.tcl
+	@grep "spares: .*groups" $(RESULT_DIR)/logs/3_spares.log
+
+place: spares
+	@$(STAGE) 4_place $(RESULT_DIR)/4_place.odb $(RESULT_DIR)/3_spares.odb flow/place.tcl flow/stitch.tcl flow/pass_bands.tcl flow/layout_boxes.tcl \
 		$(CONSTRAINTS) $(SETTINGS) -- \
 		$(OPENROAD) flow/place.tcl
 	@for mode in func shift; do \
@@ -280,6 +285,8 @@ views-stages:
 		flow/views_check.py -- sh -c 'cp $(RESULT_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds.new && \
 		$(VIEW_CHECK) gds $(HANDOFF_DIR)/$(DESIGN).gds.new --def $(RESULT_DIR)/6_final.def && \
 		mv $(HANDOFF_DIR)/$(DESIGN).gds.new $(HANDOFF_DIR)/$(DESIGN).gds'
+	@$(STAGE) views_spares $(HANDOFF_DIR)/$(DESIGN)_spares.csv $(RESULT_DIR)/6_final.odb flow/views_spares.tcl -- \
+		env ODB=$(RESULT_DIR)/6_final.odb OUT=$(HANDOFF_DIR)/$(DESIGN)_spares.csv $(OPENROAD) flow/views_spares.tcl
 	@$(STAGE) views_platform $(HANDOFF_DIR)/setup_platform.sh flow/setup_platform.sh -- \
 		cp flow/setup_platform.sh $(HANDOFF_DIR)/setup_platform.sh
 	@echo "views: copying the sign-off reports from $(SIGNOFF_DIR) and $(SIGNOFF_DIR_1060)"

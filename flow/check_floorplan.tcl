@@ -321,6 +321,7 @@ proc clock_port_of {inst} {
     return ""
 }
 set chain_problems {}
+set chain_of [dict create]
 set chained 0
 set chain_lengths {}
 for {set index 0} {$index < $scan_chain_count} {incr index} {
@@ -352,6 +353,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
             break
         }
         incr length
+        dict set chain_of [$next getName] $index
         if {[clock_port_of $next] ne $expected_clock} {
             lappend chain_problems "[$next getName] on chain $index is not on $expected_clock"
         }
@@ -373,6 +375,176 @@ if {$chained != [llength $scan_flops]} {
 }
 result chains [expr {[llength $chain_problems] == 0}] \
     "$scan_chain_count chains of [join $chain_lengths {, }] flops[expr {[llength $chain_problems] ? ": [join [lrange $chain_problems 0 9] {; }]" : ""}]"
+
+# Spare groups: mix, ties, hold, flops on scan_en, a chain and a clock, and reach
+source flow/pass_bands.tcl
+set bands {}
+foreach edge {north south} {
+    set rows [edge_rows $edge $pass_band_rows]
+    set low [expr {min([lindex $rows 0 0], [lindex $rows end 0])}]
+    set high [expr {max([lindex $rows 0 0], [lindex $rows end 0]) + [[[lindex $rows 0 1] getSite] getHeight]}]
+    lappend bands [list $low $high]
+}
+set expected_mix [dict create $spare_tie 1]
+foreach {kind master count} $spare_gates {
+    dict incr expected_mix $master $count
+}
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> number]} {
+        dict lappend groups $number $inst
+    }
+}
+set spare_problems {}
+set spare_cells 0
+set group_centres {}
+set ring_groups {}
+dict for {number members} $groups {
+    incr spare_cells [llength $members]
+    set mix [dict create]
+    set flops {}
+    set tie_net ""
+    set x_sum 0
+    set y_sum 0
+    set extent {}
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[llength $extent] == 0} {
+            set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lassign $extent x0 y0 x1 y1
+        set extent [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend spare_problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
+        }
+        foreach band $bands {
+            if {[$box yMin] < [lindex $band 1] && [$box yMax] > [lindex $band 0]} {
+                lappend spare_problems "[$inst getName] lies in a pass-through band"
+            }
+        }
+        if {[string match SDFH* $master]} {
+            lappend flops $inst
+            continue
+        }
+        dict incr mix $master
+        if {![$inst isDoNotTouch]} {
+            lappend spare_problems "[$inst getName] is not dont_touch"
+        }
+        if {$master eq $spare_tie} {
+            set tie_net [[$inst findITerm L] getNet]
+        }
+    }
+    if {[lsort -stride 2 $mix] ne [lsort -stride 2 $expected_mix]} {
+        lappend spare_problems "group $number holds [lsort -stride 2 $mix], expected [lsort -stride 2 $expected_mix]"
+    }
+    if {[llength $flops] != 1} {
+        lappend spare_problems "group $number holds [llength $flops] scan flops, expected 1"
+    }
+    lassign $extent x0 y0 x1 y1
+    if {$x1 - $x0 > 5 * $dbu || $y1 - $y0 > 5 * $dbu} {
+        lappend spare_problems "group $number spreads over [um [expr {$x1 - $x0}]] x [um [expr {$y1 - $y0}]] um, more than 5 um"
+    }
+    if {$tie_net eq "" || $tie_net eq "NULL"} {
+        lappend spare_problems "group $number has no driven tie"
+        continue
+    }
+
+    # Every gate input on the tie, every gate output open
+    foreach inst $members {
+        if {$inst in $flops || [[$inst getMaster] getName] eq $spare_tie} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne $tie_net} {
+                lappend spare_problems "[$inst getName]/[[$iterm getMTerm] getName] is not on the tie"
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend spare_problems "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+            }
+        }
+    }
+
+    # The flop on its tie, scan_en, a chain and a clock port
+    foreach flop $flops {
+        set name [$flop getName]
+        if {[[$flop findITerm D] getNet] ne $tie_net} {
+            lappend spare_problems "$name/D is not on the tie"
+        }
+        set enable [[$flop findITerm SE] getNet]
+        if {$enable eq "NULL" || [driver_through_buffers $enable] ne "scan_en"} {
+            lappend spare_problems "$name/SE is not on scan_en"
+        }
+        if {![dict exists $chain_of $name]} {
+            lappend spare_problems "$name is on no chain"
+        }
+        set clock [clock_port_of $flop]
+        if {$clock eq "ring_clk"} {
+            lappend ring_groups $number
+        } elseif {$clock eq "core_clk"} {
+            lappend group_centres [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+        } else {
+            lappend spare_problems "$name is clocked from '$clock', not core_clk or ring_clk"
+        }
+    }
+}
+if {[llength $ring_groups] != 1} {
+    lappend spare_problems "[llength $ring_groups] groups on ring_clk, expected 1"
+}
+set cell_total 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        incr cell_total
+    }
+}
+set spare_share [expr {$cell_total ? 100.0 * $spare_cells / $cell_total : 100.0}]
+if {$spare_share >= 1.0} {
+    lappend spare_problems [format "spare cells are %.2f%% of the cells, not under 1%%" $spare_share]
+}
+
+# Every functional core_clk flop within reach of a core_clk group
+set reach [expr {$spare_reach_um * $dbu}]
+set worst 0.0
+set far_flops 0
+set functional 0
+foreach flop $scan_flops {
+    if {[string match spare_* [$flop getName]] || [clock_port_of $flop] ne "core_clk"} {
+        continue
+    }
+    incr functional
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest ""
+    foreach centre $group_centres {
+        set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest eq "" || $nearest > $reach} {
+        incr far_flops
+        if {$far_flops <= 3} {
+            lappend spare_problems "[$flop getName] at ([um $x], [um $y]) has no group within $spare_reach_um um"
+        }
+    } else {
+        set worst [expr {max($worst, $nearest)}]
+    }
+}
+if {$far_flops > 3} {
+    lappend spare_problems "[expr {$far_flops - 3}] more core_clk flops have no group within $spare_reach_um um"
+}
+if {$functional == 0} {
+    lappend spare_problems "no functional core_clk flop found"
+}
+result spares [expr {[llength $spare_problems] == 0 && [dict size $groups] > 0}] \
+    "[dict size $groups] groups, $spare_cells cells ([format %.2f $spare_share]% of $cell_total), $functional core_clk flops at most [um $worst] um from a group[expr {[llength $spare_problems] ? ": [join [lrange $spare_problems 0 9] {; }]" : ""}]"
 
 # Taps within reach of every cell along both of its wells
 set tap_reach [expr {round(30.0 * $dbu)}]

@@ -10,6 +10,23 @@ proc pin_centre_x {port_name} {
     return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# Return the first rows that span the core along the north or south edge, nearest the edge first,
+# each as a list of its bottom y and the row
+proc edge_rows {edge count} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] - [$box xMin] < ([$core xMax] - [$core xMin]) / 2} {
+            continue
+        }
+        lappend rows [list [$box yMin] $row]
+    }
+    set rows [lsort -integer -index 0 [expr {$edge eq "north" ? "-decreasing" : "-increasing"}] $rows]
+    return [lrange $rows 0 [expr {$count - 1}]]
+}
+
 # Place one pass-through stage in rows along the north or south core edge, each register under or over
 # its own pin and each clock gate at the middle of its slice, and fix the cells for global placement.
 # The rows next to the edge are left free for the port buffers.
@@ -37,16 +54,7 @@ proc place_pass_band {edge rows free_rows register valid_register valid_port por
     set cells [lsort -integer -index 0 $cells]
 
     # Take the band's rows, nearest the edge first, and the fixed cells in each
-    set band_rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box xMax] - [$box xMin] < ([$core xMax] - [$core xMin]) / 2} {
-            continue
-        }
-        lappend band_rows [list [$box yMin] $row]
-    }
-    set band_rows [lsort -integer -index 0 [expr {$edge eq "north" ? "-decreasing" : "-increasing"}] $band_rows]
-    set band_rows [lrange $band_rows $free_rows [expr {$rows - 1}]]
+    set band_rows [lrange [edge_rows $edge $rows] $free_rows end]
     set used_rows [llength $band_rows]
 
     # Deal the cells to the rows in turn and pack each row from the west, never left of a cell's target

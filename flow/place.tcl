@@ -6,7 +6,7 @@ set_thread_count $thread_count
 
 read_platform_lefs
 read_corners
-read_stage $result_dir/3_scan.odb
+read_stage $result_dir/3_spares.odb
 read_sdc constraints/care_raster_flow.sdc
 set_layer_parasitics
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
@@ -65,6 +65,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$open_supplies > 0} {
     error "place: $open_supplies supply pins are unconnected"
 }
+
+# Count the spare cells apart from the function's
+set function_cells 0
+set spare_cells 0
+set spare_groups [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+        incr spare_cells
+        dict set spare_groups $group 1
+    } else {
+        incr function_cells
+    }
+}
+puts "place: $function_cells function cells, $spare_cells spare cells in [dict size $spare_groups] groups, taps and macros left out"
 
 estimate_parasitics -placement
 report_design_area

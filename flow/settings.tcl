@@ -77,6 +77,24 @@ set scan_chain_count 8
 set scan_chains {core_clk {0 1 2 3 4 5} pass_clk 6 ring_clk 7}
 set sync_first_stage_pattern *stage1_reg
 
+# Spare cells, one group to each tile of standard-cell area that its neighbours' groups do not reach,
+# and one beside the ring node. Every input of a group is on its one low tie, since a spare inverter
+# can give a high.
+set spare_tile_um 30
+set spare_reach_um 25
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_gates {
+    inv  INVx1_ASAP7_75t_L   2
+    nand NAND2x1_ASAP7_75t_L 2
+    nor  NOR2x1_ASAP7_75t_L  2
+    ao   AO21x1_ASAP7_75t_L  1
+    oa   OA21x2_ASAP7_75t_L  1
+    xor  XOR2x1_ASAP7_75t_L  1
+    buf  BUFx2_ASAP7_75t_L   1
+}
+set spare_ring_instance u_ring_node
+
 # Routing layers
 set signal_layer_bottom M2
 set signal_layer_top M7

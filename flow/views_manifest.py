@@ -22,6 +22,7 @@ STAGES = [
     ("care_raster_shift.sdc", "views_sdc_shift, 1.06 GHz grade"),
     ("care_raster_1200_func.sdc", "views_sdc_1200_func, 1.2 GHz grade"),
     ("care_raster_1200_shift.sdc", "views_sdc_1200_shift, 1.2 GHz grade"),
+    ("care_raster_spares.csv", "views_spares, from 6_final.odb"),
     ("setup_platform.sh", "flow/setup_platform.sh of the repository, copied by views_platform"),
     ("signoff/care_raster_1200/*", "signoff run of care_raster_1200, copied by views_signoff"),
     ("signoff/care_raster/*", "signoff run of care_raster, copied by views_signoff"),
@@ -38,6 +39,9 @@ Grades: one database serves both speed grades. The SDC files care_raster_1200_*.
 1.2 GHz grade (core period 833 ps), care_raster_*.sdc the 1.06 GHz grade (943 ps); the Liberty
 views are written with the 1.2 GHz grade's functional constraints.
 Units: times in ps and capacitances in fF, as in the kit's Liberty, in the SDC files too.
+Spares: care_raster_spares.csv lists every spare cell by group, with the group's centre, its clock,
+the cell's place and whether it is dont_touch. The gates' inputs are on the group's low tie and their
+outputs are open; each spare flop is on its clock's scan chain with D on the tie.
 Netlists: care_raster.v without supply pins, care_raster_pg.v with VDD and VSS. Both leave
 out taps, fill and decap cells, which the GDS holds.
 """

@@ -63,7 +63,31 @@ odb::dbBox_create \$pin [[\$block getTech] findLayer M4] [expr {\$die_right - \$
 puts "damage: moved load_valid to the east edge"
 write_db $work_dir/moved_pin.odb
 TCL
-for script in rotate_macro move_pin; do
+cat > "$work_dir/remove_spare_gate.tcl" <<TCL
+read_db $placed
+set inst [[ord::get_db_block] findInst spare_1_xor]
+if {\$inst eq "NULL"} {
+    error "damage: no spare_1_xor"
+}
+\$inst setDoNotTouch 0
+odb::dbInst_destroy \$inst
+puts "damage: removed spare_1_xor"
+write_db $work_dir/spare_gate_removed.odb
+TCL
+cat > "$work_dir/tie_spare_enable.tcl" <<TCL
+read_db $placed
+set block [ord::get_db_block]
+set flop [\$block findInst spare_2_flop]
+if {\$flop eq "NULL"} {
+    error "damage: no spare_2_flop"
+}
+set enable [\$flop findITerm SE]
+\$enable disconnect
+\$enable connect [\$block findNet spare_2_low]
+puts "damage: tied the SE of spare_2_flop low"
+write_db $work_dir/spare_enable_tied.odb
+TCL
+for script in rotate_macro move_pin remove_spare_gate tie_spare_enable; do
     if ! openroad -exit -no_init "$work_dir/$script.tcl" > "$work_dir/$script.log" 2>&1; then
         echo "check_floorplan_selftest: could not write a bad database, see $work_dir/$script.log" >&2
         exit 1
@@ -79,6 +103,8 @@ expect placed pass "" CHECK_DB="$placed"
 expect rotated_macro fail macros CHECK_DB="$work_dir/rotated_macro.odb"
 expect moved_pin fail pins CHECK_DB="$work_dir/moved_pin.odb"
 expect top_layer_m8 fail layers CHECK_DB="$placed" SETTINGS_FILE="$work_dir/settings_m8.tcl"
+expect spare_gate_removed fail spares CHECK_DB="$work_dir/spare_gate_removed.odb"
+expect spare_enable_tied fail spares CHECK_DB="$work_dir/spare_enable_tied.odb"
 
 if [ $failures -ne 0 ]; then
     echo "check_floorplan_selftest: FAILED, $failures cases"

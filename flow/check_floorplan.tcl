@@ -487,6 +487,7 @@ dict for {number members} $groups {
         set clock [clock_port_of $flop]
         if {$clock eq "ring_clk"} {
             lappend ring_groups $number
+            set ring_centre [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
         } elseif {$clock eq "core_clk"} {
             lappend group_centres [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
         } else {
@@ -496,6 +497,20 @@ dict for {number members} $groups {
 }
 if {[llength $ring_groups] != 1} {
     lappend spare_problems "[llength $ring_groups] groups on ring_clk, expected 1"
+} else {
+    set far_ring 0
+    foreach flop $scan_flops {
+        if {[string match "$spare_ring_instance.*" [$flop getName]]} {
+            set box [$flop getBBox]
+            set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - [lindex $ring_centre 0], ([$box yMin] + [$box yMax]) / 2.0 - [lindex $ring_centre 1])}]
+            if {$distance > $spare_reach_um * $dbu} {
+                incr far_ring
+            }
+        }
+    }
+    if {$far_ring > 0} {
+        lappend spare_problems "$far_ring flops of $spare_ring_instance lie beyond $spare_reach_um um of the ring group"
+    }
 }
 set cell_total 0
 foreach inst [$block getInsts] {

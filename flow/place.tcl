@@ -36,6 +36,30 @@ global_placement -timing_driven -density $place_density
 
 release_pass_band [concat $first_band $second_band]
 
+# Move the ring's spare group beside the ring node, which has no place before global placement
+source flow/spare_move.tcl
+set block [ord::get_db_block]
+set ring_clock_net [[$block findBTerm ring_clk] getNet]
+set ring_group ""
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_flop$} [$inst getName] -> number] && [[$inst findITerm CLK] getNet] eq $ring_clock_net} {
+        set ring_group $number
+    } elseif {[string match "$spare_ring_instance.*" [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend ring_flops $inst
+    }
+}
+if {$ring_group eq "" || [llength $ring_flops] == 0} {
+    error "place: no spare group on ring_clk or no flop in $spare_ring_instance"
+}
+set ring_x [expr {[tcl::mathop::+ {*}[lmap inst $ring_flops {expr {[[$inst getBBox] xMin] + [[$inst getBBox] xMax]}}]] / (2 * [llength $ring_flops])}]
+set ring_y [expr {[tcl::mathop::+ {*}[lmap inst $ring_flops {expr {[[$inst getBBox] yMin] + [[$inst getBBox] yMax]}}]] / (2 * [llength $ring_flops])}]
+set band_bottoms [lmap entry [concat [edge_rows north $pass_band_rows] [edge_rows south $pass_band_rows]] {lindex $entry 0}]
+lassign [move_spare_group $ring_group $ring_x $ring_y $band_bottoms] group_x group_y
+puts [format "place: spare group %s moved to (%.2f, %.2f) um, beside the %d flops of %s centred at (%.2f, %.2f) um" \
+    $ring_group [expr {$group_x / 1000.0}] [expr {$group_y / 1000.0}] [llength $ring_flops] $spare_ring_instance \
+    [expr {$ring_x / 1000.0}] [expr {$ring_y / 1000.0}]]
+
 # Stitch the scan chains by location
 source flow/stitch.tcl
 stitch_scan_chains $scan_chains $sync_first_stage_pattern

@@ -348,8 +348,9 @@ foreach plan $plans {
     puts "spares: group $number on core_clk at ([um $x], [um $y]), [um [expr {abs($x - $x_low - $tile_width / 2) + abs($y - $y_low - $tile_height / 2)}]] um from its tile's centre"
 }
 
-# Place the ring group at the pins of the ports that reach the ring node's cells, since these are
-# not placed yet. Leave out scan_en, which reaches every flop.
+# Start the ring group at the pins of the ports that reach the ring node's cells, which have no place
+# yet. Placement moves it beside the ring node after global placement. Leave out scan_en, which
+# reaches every flop.
 set pin_x 0
 set pin_y 0
 set pin_count 0
@@ -380,7 +381,7 @@ if {[llength $place] == 0} {
 }
 incr number
 lassign [group_centre [build_group $number $place ring]] x y
-puts "spares: group $number on ring_clk at ([um $x], [um $y]), beside the $pin_count ports of $spare_ring_instance at ([um $ring_x], [um $ring_y])"
+puts "spares: group $number on ring_clk at ([um $x], [um $y]) for now, beside the $pin_count ports of $spare_ring_instance at ([um $ring_x], [um $ring_y])"
 
 set cell_count 0
 foreach inst [$block getInsts] {

@@ -42,6 +42,8 @@ green), which you should look at after every change to the floorplan.
      - ``2_floorplan.odb``: outline, macros, pins, taps and power grid
    * - ``make scan``
      - ``3_scan.odb``: every flop a scan flop
+   * - ``make spares``
+     - ``3_spares.odb``: the spare cell groups, fixed in place
    * - ``make place``
      - ``4_place.odb``, placed timing of both modes and ``4_place.png``
    * - ``make check-floorplan``
@@ -389,6 +391,202 @@ same drive and Vt, with SE on ``scan_en``. Until the chains are stitched, SI
 takes the flop's own D, so that no tie net spans the block. The stage records
 the starting cell area in the database for the floorplan check.
 
+Spare cells
+-----------
+
+``flow/spares.tcl`` (``make spares``) adds a reserve of spare cells between
+the scan swap and placement, so that a later fix can change the logic on the
+routing layers alone. The cells come in groups of twelve, each named
+``spare_G_NAME`` after its group number G:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 40
+
+   * - Name
+     - Cell
+     - Count
+     - Connection
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - D on the tie, SE on ``scan_en``, SI and QN on a scan chain, CLK on
+       ``core_clk`` (``ring_clk`` in the ring group)
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - drives every input of the group
+   * - ``inv0``, ``inv1``
+     - INVx1_ASAP7_75t_L
+     - 2
+     - inputs on the tie, outputs open
+   * - ``nand0``, ``nand1``
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - inputs on the tie, outputs open
+   * - ``nor0``, ``nor1``
+     - NOR2x1_ASAP7_75t_L
+     - 2
+     - inputs on the tie, outputs open
+   * - ``ao``
+     - AO21x1_ASAP7_75t_L
+     - 1
+     - inputs on the tie, output open
+   * - ``oa``
+     - OA21x2_ASAP7_75t_L
+     - 1
+     - inputs on the tie, output open
+   * - ``xor``
+     - XOR2x1_ASAP7_75t_L
+     - 1
+     - inputs on the tie, output open
+   * - ``buf``
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - input on the tie, output open
+
+A group needs no high tie, because a spare inverter on the low tie gives a
+constant high. The list is kept in ``flow/settings.tcl``.
+
+The core is divided into the fewest equal tiles of at most 30 um, which are
+7 x 4 tiles of 26.17 x 28.62 um. A group at a tile's centre then lies within
+19.4 um of every point of the tile, against the reach of 25 um that every
+``core_clk`` flop must have to a spare group. Each group is planned at the
+free place nearest its tile's centre, in three adjacent rows of about 1.6 um,
+so that it also fits the rows of 2.4 um between the keep-outs of a bank
+pair. The rows come from the database, which has already cut them around the
+macro keep-outs, and the group keeps out of the taps and of the eight-row
+pass-through bands along the north and south edges, which the script finds as
+``flow/pass_bands.tcl`` does. The tiles are then taken in order of their
+share of rows, and a tile all of whose rows lie within 25 um of the groups
+already kept gets no group.
+
+One more group, on ``ring_clk``, goes beside the ring node. The ring node's
+cells have no place before global placement, so the stage starts the group at
+the mean of the pins of the ports that reach ``u_ring_node``'s cells
+(``scan_en`` left out). Global placement then puts the ring node near the
+lanes that read its class map, far from those pins, so the placement stage
+moves the group whole right after global placement and before the chains are
+stitched. ``flow/spare_move.tcl`` finds the free place nearest the centre of
+the ring node's flops, on the row and site grid and clear of every fixed cell,
+and fixes the group there again. Note that the database refuses to move a
+fixed or ``dont_touch`` cell (ODB-0360), so the move releases each cell and
+then fixes and holds it again. Legalization afterwards moves the logic out of
+the group's sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - tiles with a group on ``core_clk``
+     - 27 of 28
+   * - tile without a group
+     - (27.25, 29.70) um, 34% rows, reached from its neighbours
+   * - group on ``ring_clk``
+     - 1, at (105.81, 72.50) um after the move, within 10 um of every flop
+       of the ring node
+   * - spare cells
+     - 28 x 12 = 336
+   * - share of the placed cells
+     - 0.87% of 38,647
+   * - farthest ``core_clk`` flop from a group
+     - 21.7 um
+
+Every spare cell is fixed (FIXED in DEF), so global placement and
+legalization place the logic around the groups. The gates and the tie are ``dont_touch``, so
+that repair neither sizes, buffers nor removes them. The flop is not
+``dont_touch``, because the tree builder must connect its clock pin and
+stops with ODB-0370 on a ``dont_touch`` sink. Its clock pin is on the clock
+port's net before the tree is built, so the tree builder hangs it on a leaf
+like any other flop. The stage gives its QN a net of its own, because the
+stitcher carries each chain on from a flop's QN net. The stitcher finds the
+flop among its clock's registers and puts it on its chain by location, so
+chains 0 to 5 and chain 7 grow by a few flops. Its QN then drives the next
+flop's SI, and repair treats it as any other link of the chain.
+
+The spares cost 4.3 ps of ``core_clk`` setup at placement. The table
+compares the placement stage of the same sources with and without them, at
+833 ps, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Without spares
+     - With spares
+   * - ``core_clk`` setup WNS, func
+     - +28.8 ps
+     - +24.5 ps
+   * - ``core_clk`` hold WNS, func
+     - -9.6 ps
+     - -9.1 ps
+   * - ``pass_clk`` setup WNS, func
+     - +287.5 ps
+     - +286.6 ps
+   * - ``ring_clk`` setup WNS, func
+     - +700.0 ps
+     - +697.9 ps
+   * - ``core_clk`` hold WNS, shift
+     - -4.4 ps
+     - -1.6 ps
+   * - setup TNS, both modes
+     - 0
+     - 0
+   * - placed cells
+     - 38,363
+     - 38,647 (38,311 function, 336 spare)
+   * - utilization after placement
+     - 54.83%
+     - 54.98%
+   * - chains 0 to 5
+     - 1279, 1251, 1266, 1265, 1309, 1222
+     - 1274, 1268, 1271, 1266, 1274, 1266
+   * - chains 6 and 7
+     - 1028, 246
+     - 1028, 247
+
+The 27 ``core_clk`` spare flops move the band borders of chains 0 to 5, so
+each of these chains changes by more than its own spares.
+
+Note that ``global_connect`` skips a ``dont_touch`` cell (ODB-0383), so the
+stage connects the supplies of the groups before it holds them. The spare
+cells are not counted in the starting cell area, which the scan stage records
+before them, and the placement stage prints the function and spare cells
+apart.
+
+Using a spare in a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that uses spares changes only the signal routing on M2 to M7 and the
+vias V1 to V6. No cell is moved, added or removed, so the cells' own layers,
+the placement, the fill and the power grid stay as they are, and only the
+masks of the changed routing layers are made again. You make the fix on the
+final database:
+
+#. Pick the spare gates nearest the logic to be changed from
+   ``care_raster_spares.csv`` in the hand-off set.
+#. Start an incremental global route with ``global_route
+   -start_incremental``.
+#. Clear ``dont_touch`` on each gate that you use, because the database
+   refuses to change the pins of a held cell.
+#. Disconnect each used input from the group's tie net and connect it to its
+   new net. The inputs that you do not use stay on the tie.
+#. Connect the gate's output to its new loads, after you have disconnected
+   them from their old driver.
+#. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``)
+   and leave every other wire as it is.
+#. Finish with ``global_route -end_incremental`` and ``detailed_route``,
+   which route the touched nets alone, and extract and time the result.
+
+A spare flop keeps its SI, SE and QN on its scan chain and its clock pin on
+its leaf of the tree. Only its D moves from the tie to the new logic, so the
+fix needs no clock route, the chain keeps its length and order, and the scan
+shift simulation still passes through the flop. The tie cell stays, and keeps
+driving the inputs that the fix does not use.
+
 Placement
 ---------
 
@@ -500,13 +698,23 @@ prints PASS or FAIL for each, and exits with an error if any failed:
      - 8 chains from ``scan_in[i]`` to ``scan_out[i]``, each on its own
        clock, together holding every scan flop, none ending on a
        synchronizer's first stage
+   * - spares
+     - every ``spare_G_*`` group holds the cells of the settings' list, all
+       fixed within 5 x 5 um and outside the pass-through bands, its gates and tie
+       ``dont_touch`` with every input on the tie and every output open, its
+       flop with D on the tie, SE from ``scan_en`` and a place on a chain;
+       one group on ``ring_clk`` and the others on ``core_clk``; the spare
+       cells under 1% of all cells; every ``core_clk`` flop outside the
+       groups within 25 um of a ``core_clk`` group's centre, and every flop
+       of ``u_ring_node`` within 25 um of the ring group's centre
    * - taps
      - every cell within 30 um of a tap along both of its wells
 
 ``make check-floorplan-selftest`` runs the checks on the placed database and
-on three damaged inputs (a bank turned R180, ``load_valid`` moved to the east
-edge, and a settings copy with M8 as the top signal layer), each of which must
-fail on its own check.
+on five damaged inputs (a bank turned R180, ``load_valid`` moved to the east
+edge, a settings copy with M8 as the top signal layer, a database without
+``spare_1_xor``, and one in which the SE of ``spare_2_flop`` is on its tie),
+each of which must fail on its own check.
 
 Clock tree
 ----------

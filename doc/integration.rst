@@ -76,6 +76,11 @@ making stage of each file) and runs the withdrawn-RAM test over every view.
    * - ``care_raster_pins.rst``
      - pin table of the abstract, the one below
      -
+   * - ``care_raster_spares.csv``
+     - spare cells by group: the group's centre and clock, each cell's
+       name, type, place, orientation and ``dont_touch``, written by
+       ``flow/views_spares.tcl`` from the final database
+     -
    * - ``setup_platform.sh``
      - the script that makes the run-time copy of the kit's platform without
        the withdrawn ``fakeram7_2048x39``

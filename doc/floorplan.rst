@@ -549,7 +549,10 @@ compares the placement stage of the same sources with and without them, at
      - 1028, 247
 
 The 27 ``core_clk`` spare flops move the band borders of chains 0 to 5, so
-each of these chains changes by more than its own spares.
+each of these chains changes by more than its own spares. After the clock
+tree stage every spare flop hangs on a buffer of its clock's tree (26 on a
+BUFx8, 2 on a BUFx12), every gate and tie is still ``dont_touch``, and the
+floorplan and scan check passes on ``5_cts.odb`` too.
 
 Note that ``global_connect`` skips a ``dont_touch`` cell (ODB-0383), so the
 stage connects the supplies of the groups before it holds them. The spare

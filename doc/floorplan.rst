@@ -111,6 +111,15 @@ script prints this derivation, which for the current netlist reads:
    * - starting utilization
      - 52.90%
 
+The outline has not moved since release 1.0, because each later release is
+a drop-in for the one before, so a larger netlist starts denser on the same
+core. Release 2.0 started at 53.85% and release 2.1 at 54.67% (with the
+tile-end change and the span writer's parallel lookup). The floorplan check
+held the starting utilization to 53% within 1 point while it sized the core,
+and from release 2.1 it allows 52% to 55%, two points of growth over the
+sizing, with global routing's overflow and the router's violations judging
+the fit.
+
 The die adds 1.08 um (four rows) on every side, so the die is 185.328 x
 116.640 um. The macro arrangement needs 2 x 42 um of bank rows and a channel
 of at least 12 um between them, so the floorplan stops if the core is lower
@@ -680,7 +689,7 @@ prints PASS or FAIL for each, and exits with an error if any failed:
    * - Check
      - Rule
    * - utilization
-     - starting utilization 53% within 1 point
+     - starting utilization from 52% to 55%
    * - aspect
      - core aspect ratio 1.6 within 1%
    * - macros

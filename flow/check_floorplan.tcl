@@ -67,8 +67,9 @@ set core_area [box_area $core]
 set start_utilization [expr {100 * ($start_cell_area + $macro_area) / $core_area}]
 set placed_utilization [expr {100 * ($placed_area + $macro_area) / $core_area}]
 set target [expr {100 * $target_utilization}]
-result utilization [expr {abs($start_utilization - $target) <= 1.0}] \
-    "starting [format %.2f $start_utilization]% (target $target% within 1 point), after placement [format %.2f $placed_utilization]%"
+set limit [expr {100 * $start_utilization_limit}]
+result utilization [expr {$start_utilization >= $target - 1.0 && $start_utilization <= $limit}] \
+    "starting [format %.2f $start_utilization]% (sized at $target%, from [expr {$target - 1.0}]% to $limit%), after placement [format %.2f $placed_utilization]%"
 
 # Macros: count, orientation, keep-out inside the core, grid, overlaps
 set halo [expr {round($macro_halo_um * $dbu)}]

@@ -64,6 +64,10 @@ set abc_load_ff 3.898
 
 # Floorplan
 set target_utilization 0.53
+
+# The outline has been held since 1.0 for the drop-in, so later netlists start denser than the
+# 53% that sized it. The check allows two points of growth; routing judges the fit.
+set start_utilization_limit 0.55
 set aspect_ratio 1.6
 set core_size_um {183.168 114.480}
 set die_margin_um 1.08

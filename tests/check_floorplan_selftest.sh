@@ -98,11 +98,17 @@ if ! grep -q "^set signal_layer_top M8$" "$work_dir/settings_m8.tcl"; then
     echo "check_floorplan_selftest: could not change the top signal layer in the settings copy" >&2
     exit 1
 fi
+sed 's/^set start_utilization_limit .*$/set start_utilization_limit 0.53/' flow/settings.tcl > "$work_dir/settings_dense.tcl"
+if ! grep -q "^set start_utilization_limit 0.53$" "$work_dir/settings_dense.tcl"; then
+    echo "check_floorplan_selftest: could not lower the utilization limit in the settings copy" >&2
+    exit 1
+fi
 
 expect placed pass "" CHECK_DB="$placed"
 expect rotated_macro fail macros CHECK_DB="$work_dir/rotated_macro.odb"
 expect moved_pin fail pins CHECK_DB="$work_dir/moved_pin.odb"
 expect top_layer_m8 fail layers CHECK_DB="$placed" SETTINGS_FILE="$work_dir/settings_m8.tcl"
+expect utilization_over fail utilization CHECK_DB="$placed" SETTINGS_FILE="$work_dir/settings_dense.tcl"
 expect spare_gate_removed fail spares CHECK_DB="$work_dir/spare_gate_removed.odb"
 expect spare_enable_tied fail spares CHECK_DB="$work_dir/spare_enable_tied.odb"
 

@@ -372,11 +372,23 @@ two intervals can read more than 70 cycles, while every later one reads 64.
 The first tile's latency is given from command to row 0, because that is when
 the comparator sees the tile's first row.
 
-From release 2.0 on, a leaf enters the leaf queue one cycle after the decode
-of its node, so each leaf reaches the span writer one cycle later. The
-workload's first tile latency reads 75 cycles on release 2.0 against 74 on
-release 1.1 at the same 833 ps clock (84 at 943 ps). The tile interval and the
+In release 2.0 a leaf enters the leaf queue one cycle after the decode of its
+node, so each leaf reaches the span writer one cycle later than in 1.1, and
+the workload's first tile latency reads 75 cycles against 74 on release 1.1
+at the same 833 ps clock (84 at 943 ps). From release 2.1 the writer reads a
+leaf from the queue's staging register in the cycle after its decode, as in
+1.1, so the first tile latency reads 74 again. The tile interval and the
 fetch loop do not change.
+
+A tile ends when the writer retires its last record, and its row 0 is
+offered from the cycle after the buffer exchange. From release 2.1 a tile
+whose last node (all EMPTY) is decoded while the writer has no record left
+retires one cycle after that decode, and the first record of the next tile
+can be written in the cycle after the exchange, even when its node was
+decoded in the exchange cycle. In 2.0 each of these took one cycle more,
+which can lengthen a tile interval to 66 cycles where a walk ends within a
+cycle of the writer's last row (*Care-area rasterizer design review*, row
+D2). Nothing else at the ports moves.
 
 Where requests meet
 -------------------

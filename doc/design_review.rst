@@ -14,8 +14,10 @@ D1 to D6 come from two reviews of the release 2.0 change (the staged
 leaf-queue push, the end flags of the child base, the pixel-level flag and
 the command port's terms). Both reviews worked their cases on the change's
 RTL as written, with unit testbenches of their own and the locked bench, not
-before the RTL. The bench is locked for 2.0, so a row that needs a new bench
-test stays open and gets its test after the release. The test names are the testbench's runs
+before the RTL. The bench was locked for 2.0, so the rows that needed a new
+bench test got it in release 2.1. Rows F1 to F6 come from a review of the
+release 2.1 tile-end change, worked from the plan's description and then on
+its first RTL with a lane testbench of the reviewer's own. The test names are the testbench's runs
 (``+test=NAME``) and the flow's stages.
 
 .. list-table::
@@ -295,4 +297,81 @@ test stays open and gets its test after the release. The test names are the test
        ``base_end[3]`` stuck at 0 in lane 2's context 0 fails it: with base
        2045 and four MIXED quadrants that context walks node 0 as the fourth
        child, and the lane's rows differ from the model.
+
+Release 2.1 change
+------------------
+
+The review worked five cases through the change: a phase sweep of the last
+decode against the writer's last row (1,872 runs of twelve tiles on its lane
+testbench, the last decode from 11 cycles before W to 12 after), a full queue
+at bursts of 24 with pushes of one to four records (20 seeds of 40,000
+cycles), core resets in each cycle of a walk (819 runs), the fetch loop and
+the walker's decision (by inspection), and the depth of the new paths (a
+generic synthesis). In every run the change retired each tile and started
+the next at the earliest cycle that the walker allows. On the same testbench
+the 2.0 RTL was one or two cycles late in 504 of 1,400 runs, with intervals
+of 65 to 67 cycles that the walker did not cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 25 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The head's blank bit, now read from the staging register or the
+       entries, decides the merge and the load, and the writer's ``fresh``
+       lookahead gained levels. A first placement at four threads read
+       -30.1 ps on that family.
+     - moderate
+     - The writer looks up the marks of the held record and both queue
+       records in parallel and lets the blank bit pick the result at the
+       last gate (run r14's span writer change). The same placement then
+       read +20.2 ps, with no writer path within 41.7 ps.
+     - ``make place`` and ``make path-families`` in the release run
+   * - F2
+     - New paths start at the walker's decode: the pushed record into the
+       writer's ``current``, the push count into ``current_valid``,
+       ``skip``, ``head_valid`` and ``second_valid``. Each ends on a plain
+       flop one or two gates past the existing paths into the staging
+       register, and none reaches a clock-gate enable.
+     - minor
+     - None in the RTL.
+     - placed path families and sign-off's setup in the release run
+   * - F3
+     - Under full load the next context's root is fetched only in the slot
+       after the walk ends, so once a disturbance puts the last decode at
+       W-4 or later the next tile is held back by the walker, not by the
+       queue. With the four-cycle loop and no disturbance the last decode
+       falls at W-5 or earlier (W-6 on 2.0), so the phase of row D2 cannot
+       be reached from the ports with legal traffic alone.
+     - moderate (test plan)
+     - The rate is judged on streams of legal tiles, and a tile-end case
+       that moves the phase must allow for the walker's own bound.
+     - ``+test=slots``, tile ends against the writer
+   * - F4
+     - The clock gate of ``current`` opens on ``take``, so an idle writer
+       loads its 19 flops in every cycle. Function is not affected.
+     - minor
+     - Accepted. The enable got shallower (11 to 9 levels).
+     - sign-off's power in the release run
+   * - F5
+     - The room assertion (row D5) subtracts ``skip``, which the RTL's
+       room leaves out. The two agree because a skip comes only with an
+       empty queue.
+     - minor
+     - The assertion states the exact definition, and a second assertion
+       holds the precondition (``skip`` only with ``count`` at 0).
+     - the leaf queue's assertions in every bench run
+   * - F6
+     - A random queue testbench misses ``staged_one`` for a bypassed push
+       of one record on some seeds (its mutant survived two seeds of
+       three).
+     - minor (test)
+     - A directed case, a one-row leaf bypassed alone at an exchange.
+     - open: the case is not yet in the bench. The mutant check's default
+       draw did not draw this term.
 

@@ -8,10 +8,11 @@ set db [ord::get_db]
 set swapped 0
 set total 0
 
-# Swap every LVT cell that has an SLVT twin
+# Swap every LVT cell that has an SLVT twin. The held spare gates refuse a new master, so
+# they keep theirs.
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} {
+  if {![regexp {^(.*_ASAP7_75t_)L$} $name -> stem] || [$inst isDoNotTouch]} {
     continue
   }
   incr total

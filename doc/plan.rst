@@ -953,3 +953,17 @@ Carried changes
      - no
      - The head now reads the staging register, so forming the records
        after it would put the record decode on the head path.
+
+RTL freeze of 2.1
+~~~~~~~~~~~~~~~~~
+
+Placement at 833 ps with the flow's eight threads and the spare cells in
+reads +25.2 ps (``make place`` and ``make path-families`` on ``e2e3cf1``),
+with two endpoints within 41.7 ps of slack, both in the command port, whose
+RTL 2.1 does not change (``cmd_data`` to the reserved-bit flag at +25.2 ps,
+``cmd_valid`` to the head gate at +32.3 ps). The 2.0 RTL placed with the same
+spare cells reads +24.5 ps, against +28.8 ps without them, so the spare
+groups cost about 4 ps at placement and the 2.1 RTL none. The RTL of 2.1 is
+frozen from commit ``e2e3cf1`` on. After it, an RTL change needs a reason
+from a report, a review or a failing test.
+

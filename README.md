@@ -30,6 +30,8 @@ Figures of run r15: `make release` on a fresh clone of commit `766ac83` with an 
 
 Every figure comes from run r15 (`runs/r15_release.rst`): one `make release` on a fresh clone of commit `766ac83` with an empty build folder built the database, signed off both grades on it with every own check, and wrote the hand-off set, and `signoff run ... --release` then passed on both. The database equals run r13's stage by stage, since no RTL, flow or constraint file changed after `24ed906`. Sign-off's DRC runs its deck on a sample of the die in each run, 46 of its 228 windows of 10 um, drawn with more weight where there are more wires, and found no violation in them; the other 182 windows of the 2.0 GDS were not checked. Figures through the SRAM macros (their clock-to-output, the macro power in the IR figure) rest on the kit's typical-only macro views and are estimates.
 
+Release 2.1 (RTL frozen at `e2e3cf1`) is being built. It hides the staged push's cycle at the tile end and for the next tile's first record, reads `ID` as 0x43520004, adds 28 spare-cell groups (336 cells) for a later fix in the routing layers and vias alone, and repairs hold to the flow's 5 ps margin on the extracted database. Its placement at 833 ps reads +25.2 ps with the spares in (*Care-area rasterizer plan*, Release 2.1). Until its release run has signed off, 2.0 stays the current release.
+
 ## Releases
 
 | Release | Core clock | `ID` | Built by | Run | Hand-off set |
@@ -38,7 +40,7 @@ Every figure comes from run r15 (`runs/r15_release.rst`): one `make release` on 
 | 1.1 | 943 ps | 0x43520002 | `make release` on a clean checkout of `dcf9718` (1.1 is an ECO on the 1.0 database) | r10 | `build/handoff/1.1` |
 | 1.0 | 943 ps | 0x43520001 | the same command, which builds both | r10 (first released from r07, `54a18d3`) | `build/handoff/1.0` |
 
-Releases 1.0 and 1.1 are not built from the 2.0 tree. Their figures are in `runs/r10_release.rst` and, for DRC, `runs/r11_drc.rst`. The differences of 2.0 from 1.1 at the ports, in timing models and in power are in *Care-area rasterizer integration*, Release 2.0.
+Release 2.0 is built by `make release` on a clean checkout of `766ac83`, and releases 1.0 and 1.1 by the same command on `dcf9718`, not from the 2.1 tree. Their figures are in `runs/r10_release.rst` and, for DRC, `runs/r11_drc.rst`. The differences of 2.0 from 1.1 at the ports, in timing models and in power are in *Care-area rasterizer integration*, Release 2.0.
 
 ## Open items
 
@@ -46,8 +48,9 @@ Releases 1.0 and 1.1 are not built from the 2.0 tree. Their figures are in `runs
 |---|---|
 | Leaf-queue clock gates not balanced with the node registers | The entry gates stand at the head of their branches, clocked about 120 ps before the staging register. Their enables start at registers and have at least +42.2 ps at SS. Three ways were tried: the staged push, which took the decode off the enables (run r12), no tree behind each gate, which let the tree builder clock the gates 24 ps later but raised the entries' clock slew to 128 ps against 60, and the tree builder's level balancing, which built the stock tree again (run r14). The stock tree stays. |
 | Five placed path families within 5% of 833 ps left in the RTL | The span writer's mark lookahead (+28.8 and +33.5 ps), `cmd_data` to the reserved flag (+35.4), `loop_sample` (+40.4) and the walker's age order (+40.4), at placement before any timing repair. RTL changes took four of them off (run r14), but their release trial missed setup by 43.4 ps at global routing on `cmd_valid` into the command port's head gate (run r16). With the command port's gate enables from registers as well, placement read +40.7 ps and global routing +24.0 ps, and a 7.4 ps hold miss at a load-port input stopped it before detailed routing (run r17). Release 2.0 carries none of them (*Care-area rasterizer plan*, Release 2.0). |
-| Design review rows D1, D2, D5, D6 | Each needs a new bench test or an RTL assertion. The bench of 2.0 is locked. An assertion for D5 (room equal to `count + staged_count + k < DEPTH`) failed in every bench run at time 0, before any reset, because the simulator starts the room flags at 0, so it needs a check that the reset has been seen, and it was left out. Mutant check survivor 7 (`base_end[3]` stuck at 0) is row D6 (*Care-area rasterizer design review*). |
-| Tile-end timing of 2.0 (row D2) | A tile-end record decoded one cycle before the writer's last row retires two cycles later than in 1.1, so that tile interval would read 66. The workload does not reach this phase. |
+| Design review rows D1, D5, D6 (tested from 2.1 on) | The 2.1 bench tests the room check's deciding case (D1, `+test=stall`) and child bases 2044 and 2045 (D6, `+test=malformed`), and each case fails on its mutant. The leaf queue asserts each room flag against its definition once reset has been seen (D5), and the assertion fails in eleven of twelve runs with the room flags one entry short. The mutant check on the 2.1 RTL caught 30 of 30 and 16 of 20 in control logic, with survivor 7 gone. Survivor 99 (`reading & word[0]` stuck at 1 in lane 0's mask reader, unchanged RTL) has neither a test nor a written argument yet, and row F6's directed case is not in the bench. |
+| Tile-end timing (row D2) | The tile-end case (`+test=slots`) passes on 2.0, 1.1 and 2.1, because with walks at the four-cycle loop the last decode falls at least six cycles before the writer's last row on 2.0, so the phase of row D2 is not reached from the ports. A lane testbench of the 2.1 review reached it and found 2.0 one or two cycles late in 504 of 1,400 runs and 2.1 never (rows D2 and F3). |
+| Floorplan check's utilization rule | The rule was 53% within 1 point while it sized the core. The 2.1 netlist starts at 54.67% on the held 1.0 outline, so from 2.1 the check allows 52% to 55% (*Care-area rasterizer floorplan and flow*, Floorplan). |
 | E3 | A command offered through a core reset is met by a host rule, not by hardware (*Care-area rasterizer interface*, Class map). |
 | Margins | Hold +0.6 ps at both grades; setup +12.5 ps at 1.2 GHz. |
 
@@ -56,7 +59,7 @@ Releases 1.0 and 1.1 are not built from the 2.0 tree. Their figures are in `runs
 The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 878 s on `5ef3c58` (records of run r15), in 1,046 s on `766ac83`, the last commit that CI read, in 1,001 s on `eccb060`, its first four minutes beside the last hand-off step of run r13, and in 912 s on `6b68a3d` beside a release run (run r12).
 
 ```
-make release          # build, both sign-offs, own checks, hand-off set in build/handoff/2.0 (about four hours)
+make release          # build, both sign-offs, own checks, hand-off set in build/handoff/2.1 (about four hours)
 make place            # synthesis, floorplan, scan swap, placement
 make path-families    # setup path families within 5% of the period at placement
 make ci               # everything that CI runs

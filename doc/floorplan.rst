@@ -811,8 +811,9 @@ ECO
 ``flow/eco.tcl`` is the stage between routing and fill. It times every mode
 and corner in an OpenROAD session of its own (``flow/eco_report.tcl``), as
 sign-off does, with the routed stage's extracted parasitics, and writes the
-setup misses at SS, the hold misses at FF and the pins over their slew,
-capacitance or fanout limits to ``reports/5_eco_before.txt``. It then
+setup misses at SS, the hold endpoints at FF below the 5 ps hold margin and
+the pins over their slew, capacitance or fanout limits to
+``reports/5_eco_before.txt``. It then
 changes only what that report names:
 
 * A register clock pin over the clock slew limit gets a BUFx4 of its own
@@ -829,6 +830,31 @@ violation. It extracts the result, reports the misses again in
 ``reports/5_eco_after.txt`` and lists every change in
 ``reports/5_eco_summary.txt``. With nothing to fix it copies the routed
 database unchanged.
+
+Hold margin
+~~~~~~~~~~~
+
+The flow repairs hold at FF to a margin of 5 ps (``hold_margin_ps``), and
+from release 2.1 it holds that margin on the extracted database. The tree
+and routing stages repair on estimated wires, which run 0.4 ps optimistic on
+the median hold endpoint and up to 12.3 ps on the worst. The ECO stage's
+extraction equals sign-off's on hold: in run r15 the median difference over
+11,776 endpoints below 30 ps was 0.00 ps. Release 2.0's ECO collected only
+endpoints below zero, so 18 endpoints ended between 0 and 5 ps, the least at
++0.6 ps. That was lane 3's write enable of a tile buffer (``wen_in``), which
+the routing stage had left at +5.17 ps on its estimate and which read +0.63
+ps once extracted. The ECO now collects and repairs every hold endpoint below
+5 ps, with the buffer chains that it used for misses, and checks setup at SS
+before each buffer.
+
+The macros' hold check is a flat 50 ps from their typical-only views at
+every corner. A 10 ps target on macro pins, 5 ps more for that view, would
+need about 173 buffers, most on the tile buffers' write data, and would take
+one write-data path from 55.2 ps of setup slack at 833 ps to about 20 ps, so
+it was not adopted. The 5 ps margin is thus the same on register and macro
+pins, and the macro figures remain estimates. Sign-off finds the least hold
+slack at FF on every path that the flow repairs, because no endpoint reads
+less at TT or SS than at FF.
 
 Fill and final reports
 ----------------------

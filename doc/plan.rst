@@ -542,7 +542,10 @@ stuck at 1) and 108 (the read enable), and one more, survivor 7, the
 end flag ``base_end[3]`` of lane 2's context 0 stuck at 0. That one is
 visible at the ports, but no tree of the locked bench has a child base of
 2044 to 2047 with four MIXED quadrants, so it gets its test after release
-2.0 (*Care-area rasterizer design review*, row D6).
+2.0 (*Care-area rasterizer design review*, row D6). The 2.1 bench kills it.
+On the 2.1 RTL the default seed draws the same ``measuring`` and read-enable
+changes as survivors 102, 106 and 110, and one more, survivor 99, in lane 0's
+``mask_reader``.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +579,21 @@ visible at the ports, but no tree of the locked bench has a child base of
        takes a word only in the cycle after its read, from the buffer that it
        read, so the extra reads reach no register. A read changes no word of
        the buffer model, and a read beside a write returns the old word.
+
+Survivor 99 of the 2.1 draw drops ``reading & word[0]`` from lane 0's
+``odd_read`` (the term stuck at 1), so that an odd read needs only a low
+half in flight or held, no odd word in flight and no high half held. In
+every reachable state in which that remains true, the reader is reading and
+``word`` is odd, so the original term is 1 as well. An even read leaves
+``word`` odd and ``reading`` set in the next cycle (the last read is always
+odd), so ``even_flight`` comes with an odd ``word``, and in that cycle the
+odd read goes out in both versions unless the previous row still holds its
+high half, which an even read cannot follow without the row's landing. A
+held low half without an odd word in flight or a high half held would need
+an even word whose odd read was refused, and the only refusal, a high half
+still held, clears together with the low half when the row lands. The two
+versions thus read the same words in the same cycles. The mutant check's
+proof did not finish within its time, so the argument stands in for it.
 
 The arguments for 101, 105 and 107 rest on two facts of the surrounding
 logic. A fetch comes back exactly two cycles after its grant unless a core

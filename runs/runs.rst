@@ -201,3 +201,14 @@ standard-cell area without fill and taps.
      - not run
      - not kept
      - r17_trial.rst
+   * - r18
+     - ``581a46c`` to ``e2e3cf1``
+     - placement of the 2.1 RTL step by step at four threads, then CI's
+       placement with the spare cells at eight
+     - -30.1, -7.1, +20.2, +25.2 (placed, ideal clocks)
+     - 0.0 (last)
+     - -7.0 (not repaired)
+     - not run
+     - not run
+     - not kept
+     - r18_placements.rst

@@ -155,6 +155,8 @@ module care_raster_tb;
   int command_gap_percent = 0;
   int ready_percent [4] = '{100, 100, 100, 100};
   logic [63:0] load_queue [$];
+  longint placed_load_cycle [$];
+  logic [63:0] placed_load [$];
   command_entry command_queue [$];
 
   // Expectations, counted from the last core reset
@@ -314,6 +316,18 @@ module care_raster_tb;
       void'(load_queue.pop_front());
       load_valid = 1'b0;
       load_taken = 1'b0;
+    end
+
+    // Offer a placed load on its own cycle, ahead of the queue
+    if (placed_load_cycle.size() > 0 && placed_load_cycle[0] <= core_cycle) begin
+      if (placed_load_cycle[0] < core_cycle || load_valid)
+        fail($sformatf("bench: load placed on cycle %0d offered on %0d", placed_load_cycle[0],
+                       load_valid ? core_cycle + 1 : core_cycle));
+      void'(placed_load_cycle.pop_front());
+      if (load_valid)
+        load_queue.push_back(placed_load.pop_front());
+      else
+        load_queue.push_front(placed_load.pop_front());
     end
     if (!load_valid) begin
       if (load_queue.size() > 0 && $urandom_range(99) >= load_gap_percent) begin
@@ -1011,6 +1025,7 @@ module care_raster_tb;
     check_counters("slot counters");
     fetch_counter_carry(0);
     tile_end_phases();
+    tile_end_delays();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1108,6 +1123,125 @@ module care_raster_tb;
                          real'(span) / real'(intervals)));
       end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tile end moved against the writer's last row by loads in the walk's last slot
+
+  // With lane 1 alone in traffic, a waiting load takes the cycle of the walking context's
+  // request and the context takes the next free cycle. A burst of loads from the cycle of the
+  // fifth tile's last fetch thus moves its last decode one cycle per load, while its leaves and
+  // the writer keep their cycles. The loads write node 2047, which no tree of the case uses.
+  localparam int DELAY_TILE = 4;
+  localparam int DELAY_TILES = 8;
+  localparam logic [10:0] DELAY_NODE = 11'd2047;
+
+  // A load offered 305 cycles after the first command waits in the arbiter in the cycle of the
+  // fifth tile's last fetch. Its last decode then falls 17 cycles before its last row write
+  // (W), because the walks gain three cycles a tile on the writer. Both figures were probed
+  // inside the 2.1 RTL. On 2.0 the fetches fall on the same cycles and W one cycle later.
+  localparam longint DELAY_FIRST = 305;
+  localparam int DELAY_PHASE = -17;
+
+  task automatic tile_end_delays();
+    string nodes [$];
+    tile_result shape;
+    int root;
+    int commands_before;
+    longint start;
+    longint gap [$];
+    int delays;
+    int phase;
+    int limit;
+    string rule;
+    string at;
+    bit missed;
+    string gaps;
+    int sweep [$];
+
+    trees = new(0, 1800);
+    trailing_walk(8, nodes);
+    root = trees.walk_tree(nodes, 4'd7);
+    load_all();
+    wait_loads();
+    shape = model.walk(root[10:0]);
+    foreach (shape.visited[k])
+      if (shape.visited[k] == DELAY_NODE)
+        fail("bench: the delayed walk visits the node that the delaying loads write");
+
+    // Run the stream without loads, then with the last decode from W-6 to W+2
+    sweep.push_back(0);
+    for (int phase = -6; phase <= 2; phase++)
+      sweep.push_back(phase - DELAY_PHASE);
+
+    foreach (sweep[step]) begin
+      delays = sweep[step];
+      last_row_cycle[1].delete();
+      last_row_serial[1].delete();
+      commands_before = command_cycle[1].size();
+      for (int t = 0; t < DELAY_TILES; t++)
+        command(1, root);
+
+      // Place the burst from the first command's transfer
+      while (command_cycle[1].size() == commands_before)
+        @(negedge core_clk);
+      start = command_cycle[1][commands_before];
+      for (int j = 0; j < delays; j++) begin
+        placed_load_cycle.push_back(start + DELAY_FIRST + j);
+        placed_load.push_back(make_load(DELAY_NODE, make_node(8'h00, 4'(j), 11'(j))));
+      end
+      wait_idle(DELAY_TILES * 64 * 4, 10);
+      if (placed_load_cycle.size() > 0) begin
+        fail($sformatf("bench: %0d delaying loads never offered", placed_load_cycle.size()));
+        placed_load_cycle.delete();
+        placed_load.delete();
+      end
+      if (last_row_cycle[1].size() != DELAY_TILES) begin
+        fail($sformatf("%0d delays: lane 1 returned %0d of %0d tiles", delays,
+                       last_row_cycle[1].size(), DELAY_TILES));
+        continue;
+      end
+
+      // Hold each interval from the fourth tile to its rule
+      // Only a stream without loads is owed the specification's rate. Behind a delayed walk
+      // the limits are those of the 2.1 tile end. The delayed tile closes in the cycle after
+      // its last decode and may lose the cycles from W to then, and the tiles after it lose none.
+      gap.delete();
+      for (int t = 1; t < DELAY_TILES; t++)
+        gap.push_back(last_row_cycle[1][t] - last_row_cycle[1][t - 1]);
+      phase = DELAY_PHASE + delays;
+      at = (phase < 0) ? $sformatf("W-%0d", -phase) : $sformatf("W+%0d", phase);
+      missed = 1'b0;
+      gaps = "";
+      for (int t = FILL_TILES + 1; t < DELAY_TILES; t++) begin
+        gaps = {gaps, $sformatf(" %0d", gap[t - 1])};
+        if (delays == 0 || t < DELAY_TILE) begin
+          rule = "tile rate";
+          limit = 64;
+        end else if (t == DELAY_TILE) begin
+          rule = "tile end";
+          limit = (phase >= 0) ? 65 + phase : 64;
+        end else begin
+          rule = "tile after a late end";
+          limit = 64;
+        end
+        if (gap[t - 1] > limit) begin
+          missed = 1'b1;
+          fail($sformatf("%0d delays, last decode at %s: tile %0d ends %0d cycles after the one before, %s limit %0d",
+                         delays, at, t + 1, gap[t - 1], rule, limit));
+        end
+      end
+
+      // Check that the loads reached the walk, since no tile closes before its last decode
+      if (phase >= 0 && gap[DELAY_TILE - 1] < 65 + phase)
+        fail($sformatf("bench: %0d delays, tile %0d ends %0d cycles after the one before, too early for a last decode at %s",
+                       delays, DELAY_TILE + 1, gap[DELAY_TILE - 1], at));
+
+      note($sformatf("%0d delays, last decode of tile %0d at %s on 2.1: tiles %0d to %0d read%s, %s",
+                     delays, DELAY_TILE + 1, at, FILL_TILES + 2, DELAY_TILES, gaps,
+                     missed ? "fail" : "pass"));
+    end
+    check_counters("tile-end delay counters");
   endtask
 
   // ---------------------------------------------------------------------------

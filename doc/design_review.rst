@@ -226,10 +226,12 @@ test stays open and gets its test after the release. The test names are the test
        merges and tile ends equal 1.1's, and the interval reads 64.00).
      - serious
      - The plan's Tile rate section states that the tile-end record must be
-       decoded at least two cycles before the leaf's last row. A fix in the
-       RTL (``closing`` also seeing a blank record in the staging register)
-       is left for a later base.
-     - open. ``+test=slots``, tile ends against the writer, runs twelve
+       decoded at least two cycles before the leaf's last row. Release 2.1
+       reads the head from the staging register, closes a tile when its
+       blank record reaches an idle writer and hands the next tile's first
+       record straight to the writer at an exchange (the plan's Release 2.1
+       section).
+     - ``+test=slots``, tile ends against the writer, runs twelve
        16-fetch tiles of 64 row writes that end on one to eight leafless
        nodes after the last FULL leaf, on lane 1 alone and on all lanes. On
        the 2.0 RTL and on the 1.1 RTL every interval from the third tile
@@ -244,7 +246,37 @@ test stays open and gets its test after the release. The test names are the test
        first decode, and its 64 row writes then take 64 cycles, while the
        16 fetches end within 63 cycles of that decode. A tile of 64 row
        writes therefore cannot decode its last node one cycle before the
-       last row unless a load takes one of its slots.
+       last row unless a load takes one of its slots. The 2.1 RTL also reads
+       64 cycles in this case.
+
+       ``+test=slots``, tile ends moved by loads, takes those slots. Lane 1
+       alone gets eight tiles of that kind that end on eight leafless nodes.
+       The walks gain three cycles a tile on the writer, so the fifth tile's
+       last decode falls at W-17, where W is the cycle of its last row write.
+       A burst of loads to node 2047, which no tree uses, starts in the cycle
+       of that tile's last fetch. Probed inside the RTL, each load moves the
+       last fetch and the last decode one cycle later and leaves the earlier
+       fetches and W in place, so 11 to 19 loads put the last decode at W-6 to
+       W+2 on 2.1 and 1.1. On 2.0 the fetches fall in the same cycles and W
+       one cycle later, so the same loads give W-7 to W+1. The stream also
+       runs once without loads, and that stream and the tile ahead of the
+       delayed one must keep the specification's rate (64 cycles from the
+       fourth tile). A walk with loads is no legal walk at the four-cycle
+       loop, so the other limits are those of the 2.1 tile end. With its last
+       decode at W+p, for p of 0 or more, the delayed tile may read 65 + p
+       cycles, because no tile closes before the cycle after its last decode,
+       and every later tile must read 64.
+
+       The 2.1 RTL passes. Up to W-1 every interval reads 64, and at W, W+1
+       and W+2 the fifth tile reads 65, 66 and 67 with 64 behind it. The 2.0
+       RTL fails the sweeps of 16 to 19 loads. With 16 loads (W-2 on 2.0) the
+       fifth tile reads 64 and the sixth 65. With 17 loads (W-1 on 2.0) the
+       fifth tile reads 66, as this row predicts, and with 18 and 19 it reads
+       67 and 68, each one cycle over the limit. The 1.1 RTL fails the same
+       four sweeps. Its fifth tile closes at W when decoded at W-1, but the
+       sixth then reads 65, and from W on the fifth tile closes two cycles
+       after its last decode and reads 66 + p. Release 1.1 thus loses the
+       cycle as well, on the next tile.
    * - D3
      - ``staged_record`` holds 76 flops a lane that load in every cycle
        without a clock gate. With the fixed 1.0 outline the starting

@@ -323,9 +323,13 @@ its first RTL with a lane testbench of the reviewer's own. The test names are th
      - None in the RTL, which both reviews worked by hand for bases 2044 to
        2047 with one to four MIXED quadrants.
      - ``+test=malformed``, child bases 2044 and 2045: a root with base 2044
-       or 2045 and each of the 15 sets of MIXED quadrants goes four times to
-       every lane, and the rows, ``STATUS`` and ``FETCHES_L`` are checked
-       against the model. It passes on the 2.0 RTL. A copy with
+       or 2045 and one to four MIXED quadrants (the first one, two, three
+       or four, since a child's index counts the MIXED quadrants before it)
+       goes four times to every lane, and the rows, ``STATUS`` and
+       ``FETCHES_L`` are checked against the model. It passes on the 2.0 and
+       2.1 RTL, and the 2.1 mutant check no longer has survivor 7. The
+       case first ran all 15 sets of MIXED quadrants, and was cut to these
+       four to keep the bench under 40 s. A copy with
        ``base_end[3]`` stuck at 0 in lane 2's context 0 fails it: with base
        2045 and four MIXED quadrants that context walks node 0 as the fourth
        child, and the lane's rows differ from the model.

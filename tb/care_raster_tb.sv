@@ -1446,19 +1446,23 @@ module care_raster_tb;
   endtask
 
   // Child bases 2044 and 2045 with one to four MIXED quadrants
-  // Only base 2045 with four MIXED quadrants reaches index 2048, the one child to drop. Each
-  // tree goes four times to every lane, so that every context of every lane decodes it.
+  // Only base 2045 with four MIXED quadrants reaches index 2048, the one child to drop. A
+  // child's index counts the MIXED quadrants before it, so one set of each size covers the
+  // ranks. Each tree goes four times to every lane, so that every context of every lane
+  // decodes it.
   task automatic child_base_ends();
     int root;
     logic [7:0] states;
     int mixed;
+    logic [3:0] quadrants;
 
     note("child bases 2044 and 2045");
     for (int k = 0; k < 4; k++)
       trees.put(2044 + k, make_node(8'b01_01_01_01, 4'(k + 3), 11'd0));
     root = trees.allocate(1);
     for (int base = 2044; base <= 2045; base++)
-      for (int quadrants = 1; quadrants < 16; quadrants++) begin
+      for (int size = 1; size <= 4; size++) begin
+        quadrants = 4'hF >> (4 - size);
         states = '0;
         mixed = 0;
         for (int q = 0; q < 4; q++)

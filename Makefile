@@ -212,12 +212,16 @@ final-stages:
 	@$(STAGE) 5_eco $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_route.odb $(RESULT_DIR)/5_route.spef flow/eco.tcl \
 		flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/eco.tcl
 	@cat $(RESULT_DIR)/reports/5_eco_summary.txt
+	@$(STAGE) 5_eco2 $(RESULT_DIR)/5_eco2.odb $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_eco.spef \
+		flow/eco.tcl flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- \
+		env ECO_IN=5_eco ECO_OUT=5_eco2 $(OPENROAD) flow/eco.tcl
+	@cat $(RESULT_DIR)/reports/5_eco2_summary.txt
 	@$(MAKE) --no-print-directory fill-stages
 
-# Fill, GDS, parasitics and reports of the result folder's 5_eco.odb
+# Fill, GDS, parasitics and reports of the result folder's 5_eco2.odb
 .PHONY: fill-stages
 fill-stages:
-	@$(STAGE) 6_final $(RESULT_DIR)/6_final.def $(RESULT_DIR)/5_eco.odb flow/final.tcl flow/layout_boxes.tcl $(SETTINGS) -- \
+	@$(STAGE) 6_final $(RESULT_DIR)/6_final.def $(RESULT_DIR)/5_eco2.odb flow/final.tcl flow/layout_boxes.tcl $(SETTINGS) -- \
 		$(OPENROAD) flow/final.tcl
 	@$(STAGE) 6_final_gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/stream_gds.py $(PLATFORM_STAMP) -- \
 		klayout -zz -r flow/stream_gds.py -rd design_name=$(DESIGN) -rd def_file=$(RESULT_DIR)/6_final.def \
@@ -300,11 +304,15 @@ views-stages:
 views-withdrawn-selftest:
 	tests/withdrawn_macro_selftest.sh $(HANDOFF_DIR) $(dir $(RESULT_DIR))withdrawn_macro_selftest
 
-# ECO stage alone, on the routed database and parasitics already in the result folder
+# ECO rounds alone, on the routed database and parasitics already in the result folder
 eco:
 	@$(STAGE) 5_eco $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_route.odb $(RESULT_DIR)/5_route.spef flow/eco.tcl \
 		flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- $(OPENROAD) flow/eco.tcl
 	@cat $(RESULT_DIR)/reports/5_eco_summary.txt
+	@$(STAGE) 5_eco2 $(RESULT_DIR)/5_eco2.odb $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_eco.spef \
+		flow/eco.tcl flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- \
+		env ECO_IN=5_eco ECO_OUT=5_eco2 $(OPENROAD) flow/eco.tcl
+	@cat $(RESULT_DIR)/reports/5_eco2_summary.txt
 
 # Pass-through hop wire by layer beside all signal wire and the global route's usage
 pass-hop: final

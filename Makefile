@@ -203,6 +203,13 @@ route: cts
 		env STAGE=5_route $(OPENROAD) flow/extract.tcl
 	$(call stage_reports,5_route,$(RESULT_DIR)/5_route.spef)
 
+# The second ECO round repairs the first round's extracted result in a folder of its own, where
+# that result stands as the routed stage: a hold buffer in front of one load speeds the
+# driver's other loads, and only the extraction after routing shows their hold
+ECO_ROUND := mkdir -p $(RESULT_DIR)/eco2 && ln -sf ../5_eco.odb $(RESULT_DIR)/eco2/5_route.odb && \
+	ln -sf ../5_eco.spef $(RESULT_DIR)/eco2/5_route.spef && RESULT_DIR=$(RESULT_DIR)/eco2 $(OPENROAD) flow/eco.tcl && \
+	cp $(RESULT_DIR)/eco2/5_eco.odb $(RESULT_DIR)/5_eco2.odb
+
 final: route
 	@$(MAKE) --no-print-directory final-stages
 
@@ -214,8 +221,8 @@ final-stages:
 	@cat $(RESULT_DIR)/reports/5_eco_summary.txt
 	@$(STAGE) 5_eco2 $(RESULT_DIR)/5_eco2.odb $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_eco.spef \
 		flow/eco.tcl flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- \
-		env ECO_IN=5_eco ECO_OUT=5_eco2 $(OPENROAD) flow/eco.tcl
-	@cat $(RESULT_DIR)/reports/5_eco2_summary.txt
+		sh -c '$(ECO_ROUND)'
+	@cat $(RESULT_DIR)/eco2/reports/5_eco_summary.txt
 	@$(MAKE) --no-print-directory fill-stages
 
 # Fill, GDS, parasitics and reports of the result folder's 5_eco2.odb
@@ -311,8 +318,8 @@ eco:
 	@cat $(RESULT_DIR)/reports/5_eco_summary.txt
 	@$(STAGE) 5_eco2 $(RESULT_DIR)/5_eco2.odb $(RESULT_DIR)/5_eco.odb $(RESULT_DIR)/5_eco.spef \
 		flow/eco.tcl flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- \
-		env ECO_IN=5_eco ECO_OUT=5_eco2 $(OPENROAD) flow/eco.tcl
-	@cat $(RESULT_DIR)/reports/5_eco2_summary.txt
+		sh -c '$(ECO_ROUND)'
+	@cat $(RESULT_DIR)/eco2/reports/5_eco_summary.txt
 
 # Pass-through hop wire by layer beside all signal wire and the global route's usage
 pass-hop: final

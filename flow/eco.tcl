@@ -4,16 +4,10 @@ source flow/settings.tcl
 source flow/load.tcl
 set_thread_count $thread_count
 
-# The first round repairs the routed stage. A second round repairs the first round's result,
-# because a buffer in front of one load speeds the driver's other loads, and only the
-# extraction after routing shows their hold.
-set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
-set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_eco"}]
-
 set stage_start [clock seconds]
 set reports $result_dir/reports
 file mkdir $reports $result_dir/eco $result_dir/logs
-file delete $result_dir/$eco_out.odb
+file delete $result_dir/5_eco.odb
 
 # Time since the stage began
 proc elapsed {} {
@@ -24,7 +18,7 @@ proc elapsed {} {
 # Time every mode and corner of a stage in sessions of their own, and return
 # {mode corner class object value detail...} for each miss
 proc time_corners {stage label} {
-    global result_dir thread_count eco_out
+    global result_dir thread_count
     set parallel [expr {min(4, max(1, $thread_count))}]
     set threads [expr {max(1, $thread_count / $parallel)}]
     set jobs {}
@@ -40,7 +34,7 @@ proc time_corners {stage label} {
         foreach job [lrange $jobs 0 [expr {$parallel - 1}]] {
             lassign $job mode corner
             set out $result_dir/eco/${label}_${mode}_$corner.txt
-            set log $result_dir/logs/${eco_out}_${label}_${mode}_$corner.log
+            set log $result_dir/logs/5_eco_${label}_${mode}_$corner.log
             file delete $out
             puts "eco: timing $stage in mode $mode at $corner, log in $log"
             set command [list env MODE=$mode CORNER=$corner STAGE=$stage OUT=$out THREADS=$threads \
@@ -120,19 +114,19 @@ proc write_misses {file title misses} {
 }
 
 # Report the misses of the routed database
-set before [time_corners ${eco_in} before]
-write_misses $reports/${eco_out}_before.txt "Misses of ${eco_in} before the ECO" $before
-puts "eco: [llength $before] misses before the ECO, in $reports/${eco_out}_before.txt ([elapsed])"
+set before [time_corners 5_route before]
+write_misses $reports/5_eco_before.txt "Misses of 5_route before the ECO" $before
+puts "eco: [llength $before] misses before the ECO, in $reports/5_eco_before.txt ([elapsed])"
 
 # Copy a clean database unchanged
 if {[llength $before] == 0} {
-    file copy -force $result_dir/${eco_in}.odb $result_dir/${eco_out}.odb
-    file copy -force $reports/${eco_out}_before.txt $reports/${eco_out}_after.txt
-    set channel [open $reports/${eco_out}_summary.txt w]
-    puts $channel "ECO of ${eco_in}: no misses in any mode or corner, ${eco_out}.odb is ${eco_in}.odb unchanged"
-    puts $channel "${eco_out}_after.txt repeats the report before the ECO, since nothing was changed"
+    file copy -force $result_dir/5_route.odb $result_dir/5_eco.odb
+    file copy -force $reports/5_eco_before.txt $reports/5_eco_after.txt
+    set channel [open $reports/5_eco_summary.txt w]
+    puts $channel "ECO of 5_route: no misses in any mode or corner, 5_eco.odb is 5_route.odb unchanged"
+    puts $channel "5_eco_after.txt repeats the report before the ECO, since nothing was changed"
     close $channel
-    puts "eco: no misses, copied $result_dir/${eco_in}.odb to $result_dir/${eco_out}.odb unchanged"
+    puts "eco: no misses, copied $result_dir/5_route.odb to $result_dir/5_eco.odb unchanged"
     exit
 }
 
@@ -166,7 +160,7 @@ foreach miss $before {
 # Load the routed database with both corners for the repairs
 read_platform_lefs
 read_corners
-read_stage $result_dir/${eco_in}.odb
+read_stage $result_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/care_raster_flow.sdc
 set_layer_parasitics
@@ -191,9 +185,9 @@ foreach inst [$block getInsts] {
     }
 }
 if {$fill_count > 0} {
-    error "eco: ${eco_in}.odb holds $fill_count fill cells, expected none before the final stage"
+    error "eco: 5_route.odb holds $fill_count fill cells, expected none before the final stage"
 }
-puts "eco: no fill cells in ${eco_in}.odb"
+puts "eco: no fill cells in 5_route.odb"
 
 # Note each cell's master, place and nets, to find what the repairs change
 proc cell_state {} {
@@ -285,7 +279,7 @@ set changes_text {}
 
 # Time the repairs with the extracted parasitics at both corners
 foreach corner {ss ff} {
-    read_spef -corner $corner $result_dir/${eco_in}.spef
+    read_spef -corner $corner $result_dir/5_route.spef
 }
 global_route -start_incremental
 report_worst_slack -max -digits 1
@@ -580,12 +574,12 @@ proc drop_wires {net_names} {
 set rerouted [drop_wires [dict keys $touched]]
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed, $moved moved, $reconnected reconnected"
 puts "eco: [llength $rerouted] nets to route again ([elapsed])"
-global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
 # Route in detail. Pins next to the new cells can lose their access (DRT-1231), so the nets
 # that the error names lose their wires too and routing starts again.
 set route_attempt 1
-set route_command [list detailed_route -output_drc $reports/${eco_out}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+set route_command [list detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 while {[catch {tee -variable route_log $route_command} message]} {
     set access_lines [lsearch -all -inline [split $route_log "\n"] *DRT-1231*]
     if {[llength $access_lines] == 0 || $route_attempt >= 3} {
@@ -612,29 +606,29 @@ while {[catch {tee -variable route_log $route_command} message]} {
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing ([elapsed])"
 if {$violations > 0} {
-    write_db $result_dir/${eco_out}_failed.odb
-    error "eco: detailed routing left $violations violations, see $reports/${eco_out}_drc.rpt"
+    write_db $result_dir/5_eco_failed.odb
+    error "eco: detailed routing left $violations violations, see $reports/5_eco_drc.rpt"
 }
-check_antennas -report_file $reports/${eco_out}_antennas.txt
-write_db $result_dir/${eco_out}.odb
-puts "eco: wrote $result_dir/${eco_out}.odb"
+check_antennas -report_file $reports/5_eco_antennas.txt
+write_db $result_dir/5_eco.odb
+puts "eco: wrote $result_dir/5_eco.odb"
 
 # Extract as the routed stages are, then report the misses again
-puts "eco: extracting ${eco_out}, log in $result_dir/logs/${eco_out}_extract.log"
-file delete $result_dir/${eco_out}.spef
-exec env STAGE=${eco_out} openroad -exit -no_init -threads $thread_count flow/extract.tcl >& $result_dir/logs/${eco_out}_extract.log
-if {![file exists $result_dir/${eco_out}.spef]} {
-    error "eco: extraction wrote no $result_dir/${eco_out}.spef, see $result_dir/logs/${eco_out}_extract.log"
+puts "eco: extracting 5_eco, log in $result_dir/logs/5_eco_extract.log"
+file delete $result_dir/5_eco.spef
+exec env STAGE=5_eco openroad -exit -no_init -threads $thread_count flow/extract.tcl >& $result_dir/logs/5_eco_extract.log
+if {![file exists $result_dir/5_eco.spef]} {
+    error "eco: extraction wrote no $result_dir/5_eco.spef, see $result_dir/logs/5_eco_extract.log"
 }
-set after [time_corners ${eco_out} after]
-write_misses $reports/${eco_out}_after.txt "Misses of ${eco_out} after the ECO" $after
-puts "eco: [llength $after] misses after the ECO, in $reports/${eco_out}_after.txt"
+set after [time_corners 5_eco after]
+write_misses $reports/5_eco_after.txt "Misses of 5_eco after the ECO" $after
+puts "eco: [llength $after] misses after the ECO, in $reports/5_eco_after.txt"
 
 # Summary
 set before_counts [miss_counts $before]
 set after_counts [miss_counts $after]
-set channel [open $reports/${eco_out}_summary.txt w]
-puts $channel "ECO of ${eco_in} into ${eco_out}, [llength $before] misses before and [llength $after] after, in [elapsed]"
+set channel [open $reports/5_eco_summary.txt w]
+puts $channel "ECO of 5_route into 5_eco, [llength $before] misses before and [llength $after] after, in [elapsed]"
 puts $channel ""
 puts $channel [format "%-6s %-6s %-12s %7s %7s" mode corner class before after]
 dict for {key count} $before_counts {
@@ -646,10 +640,10 @@ dict for {key count} $before_counts {
 puts $channel ""
 puts $channel [join $changes_text "\n"]
 puts $channel ""
-puts $channel "cells against ${eco_in}: [llength $added] added, [llength $resized] resized, [llength $removed] removed, $moved moved, $reconnected reconnected"
+puts $channel "cells against 5_route: [llength $added] added, [llength $resized] resized, [llength $removed] removed, $moved moved, $reconnected reconnected"
 puts $channel "routing: [llength $rerouted] nets routed again, $violations violations"
 foreach name [lsort $rerouted] {
     puts $channel "  $name"
 }
 close $channel
-puts [read [open $reports/${eco_out}_summary.txt]]
+puts [read [open $reports/5_eco_summary.txt]]

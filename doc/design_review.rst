@@ -408,6 +408,17 @@ of 65 to 67 cycles that the walker did not cause.
        three).
      - minor (test)
      - A directed case, a one-row leaf bypassed alone at an exchange.
-     - open: the case is not yet in the bench. The mutant check's default
-       draw did not draw this term.
+     - ``+test=slots``, pixel records at the exchange: on lane 1 alone,
+       long tiles whose walks end long after their rows alternate with
+       short tiles whose first push is one or two one-row records, and a
+       scratch probe saw the writer take each of those pushes straight from
+       the walker (push counts 1 and 2 at all six exchanges). With
+       ``staged_one`` built without the bypass term the bench fails in five
+       runs, on the queue's pop assertion and, with the assertions taken
+       out, on the rows (``+test=slots`` among them, from 5.3 us). With
+       ``staged_two`` built so it passes every run: it changes only
+       ``second_valid`` in the cycle after a bypassed push of two or more,
+       when the head is the walker's record 1, whose blank bit is always 0,
+       and the writer reads ``second_valid`` only behind a blank head, so no
+       port can see it.
 

@@ -1026,6 +1026,7 @@ module care_raster_tb;
     fetch_counter_carry(0);
     tile_end_phases();
     tile_end_delays();
+    exchange_bypass();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1242,6 +1243,68 @@ module care_raster_tb;
                      missed ? "fail" : "pass"));
     end
     check_counters("tile-end delay counters");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pixel-level leaves taken straight from the walker at an exchange
+
+  // The long tile writes its 48 rows from the root, then walks 37 leafless nodes, so that the
+  // writer and the reader are idle when its closing blank reaches the head. The short tile
+  // behind it walks down quadrant 0 and holds at its pixel-level node until it is oldest,
+  // which is the cycle in which the blank closes the long tile and the buffers are exchanged.
+  // Its first push of one or two pixel records thus goes to the writer directly. A leftover
+  // record would land on pixel (0, 0), which the short tiles leave empty.
+  localparam int BYPASS_TILES = 12;
+
+  function automatic void pixel_walk(string pixels, ref string nodes [$]);
+    nodes = '{"MMEE", "MEEE", "MEEE", "MEEE", pixels, "FFEE"};
+  endfunction
+
+  task automatic exchange_bypass();
+    string long_nodes [$];
+    string nodes [$];
+    int long_root;
+    int short_root [2];
+    string pixels [2] = '{"EEEF", "EEFF"};
+    longint gap;
+    string gaps;
+
+    trees = new(0, 1800);
+    long_nodes = '{"FFFM", "MMMM"};
+    for (int k = 0; k < 4; k++)
+      long_nodes = {long_nodes, '{"MMMM", "MEEE", "EEEE", "MEEE", "EEEE", "MEEE", "EEEE", "MEEE", "EEEE"}};
+    long_root = trees.walk_tree(long_nodes, 4'd6);
+    foreach (pixels[k]) begin
+      pixel_walk(pixels[k], nodes);
+      short_root[k] = trees.walk_tree(nodes, 4'(9 + 3 * k));
+    end
+    load_all();
+    wait_loads();
+
+    // Alternate long tiles with short tiles of one and two pixel records at the exchange
+    note("lane 1 alone: long tiles, each followed by one or two pixel records at the exchange");
+    last_row_cycle[1].delete();
+    last_row_serial[1].delete();
+    for (int t = 0; t < BYPASS_TILES; t++)
+      command(1, (t % 2 == 0) ? long_root : short_root[(t / 2) % 2]);
+    wait_idle(BYPASS_TILES * 64 * 4, 10);
+    if (last_row_cycle[1].size() != BYPASS_TILES) begin
+      fail($sformatf("lane 1 returned %0d of %0d tiles with pixel records at the exchange",
+                     last_row_cycle[1].size(), BYPASS_TILES));
+      return;
+    end
+
+    // Hold each short tile to the reader's rate
+    // The long tiles are limited by their walks, so only the short tiles' intervals count.
+    gaps = "";
+    for (int t = FILL_TILES + 1; t < BYPASS_TILES; t += 2) begin
+      gap = last_row_cycle[1][t] - last_row_cycle[1][t - 1];
+      gaps = {gaps, $sformatf(" %0d", gap)};
+      if (gap > 64)
+        fail($sformatf("short tile %0d ends %0d cycles after the long tile before it", t + 1, gap));
+    end
+    note($sformatf("short tiles end%s cycles after the long tiles", gaps));
+    check_counters("exchange bypass counters");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -847,6 +847,16 @@ ps once extracted. The ECO now collects and repairs every hold endpoint below
 5 ps, with the buffer chains that it used for misses, and checks setup at SS
 before each buffer.
 
+A buffer in front of one load takes that load off its driver, so the
+driver's other loads switch earlier and their hold falls. In run r19 the
+round that brought 139 endpoints to 5 ps left 10 others below zero after
+extraction, the worst at -3.5 ps, and sign-off failed on them. The timing ECO
+therefore runs twice. The second round (``5_eco2``) runs the same script in
+``build/care_raster/eco2``, where the first round's database and parasitics
+stand as the routed stage, and repairs what the first round's extraction
+shows. Its reports are in ``eco2/reports``, and the fill stage reads its
+result.
+
 The macros' hold check is a flat 50 ps from their typical-only views at
 every corner. A 10 ps target on macro pins, 5 ps more for that view, would
 need about 173 buffers, most on the tile buffers' write data, and would take

@@ -965,8 +965,17 @@ Carried changes
        no test yet.
    * - command port gate enables from registers (run r17)
      - no
-     - Run r17 stopped on a 7.4 ps hold miss at a load-port input after
-       global routing, and 2.1 changes nothing at the command port.
+     - The 2.1 release build (runs r19 and r21) read +0.7 ps after the tree
+       on ``cmd_valid`` into the command port's head gate, which the tree
+       clocks about 105 ps ahead of the mean arrival that the port budget
+       counts from, and +12.8 ps after global routing. A release build with
+       the change (run r20, ``3867bb2``) placed at +43.5 ps, read +29.3 ps
+       after the tree and +25.0 ps after global routing, against 2.0's
+       +28.8, +27.1 and +25.5 ps, and hold -3.2 ps after the routing stage's
+       repair. Its timing ECO then left 100 routing violations (shorts beside
+       a new clock-pin buffer on a node register's gated clock), so the
+       build stopped, and 2.1 keeps the frozen command port. The change
+       waits for a later base, with its ECO routing to be cleared first.
    * - staging register reduced to the node's fields (row D3)
      - no
      - The head now reads the staging register, so forming the records
@@ -983,5 +992,8 @@ RTL 2.1 does not change (``cmd_data`` to the reserved-bit flag at +25.2 ps,
 spare cells reads +24.5 ps, against +28.8 ps without them, so the spare
 groups cost about 4 ps at placement and the 2.1 RTL none. The RTL of 2.1 is
 frozen from commit ``e2e3cf1`` on. After it, an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The release build read +0.7 ps
+after the tree and +12.8 ps after global routing, against 2.0's +27.1 and
++25.5 ps, on the command port's ``cmd_valid`` into its head gate, whose RTL
+2.1 does not change (run r19).
 

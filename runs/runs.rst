@@ -212,3 +212,26 @@ standard-cell area without fill and taps.
      - not run
      - not kept
      - r18_placements.rst
+   * - r19
+     - ``9ab2a4e``
+     - make release of 2.1 on a fresh clone; sign-off failed on hold after
+       the ECO and the build was stopped
+     - +11.2 (extracted, after the ECO)
+     - 0.0
+     - -3.5
+     - 0
+     - 0 (router)
+     - not kept
+     - r19_r20_release_builds.rst
+   * - r20
+     - ``ee8cfd4``
+     - make release of 2.1 with the command port's register enables; the
+       ECO's routing left 100 violations and the build stopped
+     - +18.6 (extracted, before the ECO)
+     - 0.0
+     - -5.0
+     - 0
+     - 100 (ECO router)
+     - not kept
+     - r19_r20_release_builds.rst
+

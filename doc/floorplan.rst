@@ -851,11 +851,14 @@ A buffer in front of one load takes that load off its driver, so the
 driver's other loads switch earlier and their hold falls. In run r19 the
 round that brought 139 endpoints to 5 ps left 10 others below zero after
 extraction, the worst at -3.5 ps, and sign-off failed on them. The timing ECO
-therefore runs twice. The second round (``5_eco2``) runs the same script in
-``build/care_raster/eco2``, where the first round's database and parasitics
-stand as the routed stage, and repairs what the first round's extraction
-shows. Its reports are in ``eco2/reports``, and the fill stage reads its
-result.
+therefore runs three times. The second round (``5_eco2``) runs the same
+script in ``build/care_raster/eco2``, where the first round's database and
+parasitics stand as the routed stage, and repairs what the first round's
+extraction shows. In run r21 it brought 25 endpoints below 5 ps to 4, with
+two tile-buffer write-data pins at 0.0 ps, whose drivers' other loads it had
+buffered. The third round (``5_eco3``, in ``eco3``) repairs the second
+round's result in the same way, and the fill stage reads its database. Each
+round's reports are in its own folder's ``reports``.
 
 The macros' hold check is a flat 50 ps from their typical-only views at
 every corner. A 10 ps target on macro pins, 5 ps more for that view, would

@@ -870,3 +870,146 @@ instance with the 2.0 models. The port budgets of the specification hold at
 both grades, which sign-off's port timing checks. The full comparison,
 corner by corner, is ``runs/r13_compare_1.1_2.0.txt``, written by ``make
 views-compare OLD_HANDOFF=`` with 1.1's set.
+
+Release 2.1
+-----------
+
+Release 2.1 is a drop-in for release 2.0's abstract. Its outline, pin names,
+layers, shapes, positions and order equal 2.0's (``make lef-compare`` against 2.0's set: outline, pin names, order, directions, layers and shapes equal, 1,821 pins and 1,887 pin shapes, run r21), so you swap the
+abstract, the Liberty models and the netlist without touching the chip
+floorplan. ``ID`` reads 0x43520004, so a host tells 2.1 from 2.0 by ``ID``
+alone. The function at the ports is 2.0's apart from the tile-end timing
+below, and the same database is signed off at 833 ps and at 943 ps with the
+constraint files of 2.0.
+
+Tile-end timing
+~~~~~~~~~~~~~~~
+
+A tile whose walk ends within a cycle or two of the writer's last row loses
+one or two cycles in 2.0, so that tile or the next reads 65 or 66 cycles.
+Release 2.1 reads a record at the head one cycle after its decode, closes a
+tile one cycle after its last decode when the writer has nothing left, and
+hands the next tile's first record to the writer at the buffer exchange
+(*Care-area rasterizer interface*, Measured tile rate). With walks at the
+four-cycle loop and ready mask ports the last decode falls at least six
+cycles before the last row, so the workload and every tree of 16 fetches and
+64 row writes read 64 cycles on 2.0 and 1.1 as well. Node-store loads during
+traffic take fetch slots and can move a walk's end into that window. The
+bench's tile-end case moves it with loads on one lane and measures the tile
+intervals:
+
+.. list-table:: Tile intervals around a walk that ends late (``+test=slots``)
+   :header-rows: 1
+
+   * - Last decode against the last row (2.1's W)
+     - 2.0
+     - 1.1
+     - 2.1
+   * - W-6 to W-2
+     - 64
+     - 64
+     - 64
+   * - W-1
+     - 65 on the next tile
+     - 65 on the next tile
+     - 64
+   * - W
+     - 66
+     - 66
+     - 65, the walk's own end
+   * - W+1, W+2
+     - 67, 68
+     - 67, 68
+     - 66, 67, the walk's own end
+
+Releases 1.1 and 2.0 therefore have the miss, by one cycle on the next tile
+from W-1 on. Release 1.0 has 1.1's tile path and was not run. From W on a
+walk's end is later than its last row, and 2.1 closes the tile one cycle after
+the last decode, one cycle sooner than 2.0 and 1.1. The first tile latency of
+2.1 reads 74 cycles at 833 ps, one less than 2.0 and equal to 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 28 spare groups, 336 cells beside 44,623 function
+cells: in each group one scan flop (on ``core_clk``, or on ``ring_clk`` for
+the group beside the ring node), two inverters, two NAND2, two NOR2, an
+AND-OR, an OR-AND, an XOR and a buffer, inputs tied through a tie cell and
+outputs open. ``care_raster_spares.csv`` in the hand-off set lists every
+spare cell with its group, type and place. The spare flops sit on the scan
+chains of their clock, so a metal-only fix keeps full scan, and the chains
+are a few flops longer than in 2.0 (*Care-area rasterizer floorplan and
+flow*, Spare cells). The spares add no path and change no port timing. A
+later fix that uses them changes only the routing layers and vias of this
+database.
+
+Timing models and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every arc of the timing models moves, because 2.1 is a new placement, tree
+and routing. At SS, 4,755 of the 7,250 tables move by more than 1 ps (4,761 at
+TT, 4,662 at FF), and 1,722 pins have such a table. The largest moves at SS
+are the setup of the pass-through inputs (``pass_in_data[175]`` +145.0 ps,
+with its hold -140.3 ps), the clock-to-output of ``load_ready`` (-118.3 ps)
+and the setup of ``cmd_data[57]`` (-40.2 ps). The clock insertion moves by
+-41.5 ps on ``ring_clk``, +3.3 ps on ``pass_clk`` and -8.7 ps at most on
+``core_clk``. Time a 2.1 instance with the 2.1 models. The port budgets of the
+specification hold at both grades, which sign-off's port timing checks. The
+full comparison is ``runs/r21_compare_2.0_2.1.txt``, written by ``make
+views-compare OLD_HANDOFF=`` with 2.0's set.
+
+Power rises by 0.5 mW at 833 ps (140.2 mW against 139.7 mW) and by 0.4 mW at
+943 ps, and the worst drop stays at 2.31% (2.11% at 943 ps), so the supply
+budget of 2.0 serves. Hold is +5.0 ps at FF, against 2.0's +0.6 ps.
+
+.. list-table:: Sign-off figures of release 2.1 (run r21) against 2.0 (run r15)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 2.0 at 833 ps
+     - 2.1 at 833 ps
+     - 2.0 at 943 ps
+     - 2.1 at 943 ps
+   * - Setup WNS at SS, every mode and clock
+     - 0
+     - +12.5 ps
+     - +10.7 ps
+     - +122.5 ps
+     - +111.3 ps
+   * - Hold WNS at SS, TT and FF, every mode
+     - 0
+     - +0.6 ps
+     - +5.0 ps
+     - +0.6 ps
+     - +5.0 ps
+   * - Clock slew at TT
+     - 60 ps
+     - 50.8 ps
+     - 53.9 ps
+     - 50.8 ps
+     - 53.9 ps
+   * - Power at SS, the workload
+     -
+     - 139.7 mW
+     - 140.2 mW
+     - 128.6 mW
+     - 129.0 mW
+   * - Static IR drop, worst rail, at SS
+     - 3%
+     - 2.31%
+     - 2.31%
+     - 2.11%
+     - 2.11%
+   * - SLVT share
+     - 32%
+     - 0.9%
+     - 1.0%
+     - 0.9%
+     - 1.0%
+   * - Cells without taps and fill
+     -
+     - 41,969
+     - 44,959 (336 spare)
+     - 41,969
+     - 44,959 (336 spare)

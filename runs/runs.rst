@@ -234,4 +234,16 @@ standard-cell area without fill and taps.
      - 100 (ECO router)
      - not kept
      - r19_r20_release_builds.rst
+   * - r21
+     - ``46344a8``
+     - make release of 2.1 in run r19's build folder (second and third ECO
+       rounds, both grades SIGNOFF PASS, own checks, hand-off set);
+       ``--release`` of both
+     - +10.7 (sign-off, 833 ps)
+     - 0.0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 7,094
+     - r21_release.rst
 

@@ -17,7 +17,7 @@ RTL as written, with unit testbenches of their own and the locked bench, not
 before the RTL. The bench was locked for 2.0, so the rows that needed a new
 bench test got it in release 2.1. Rows F1 to F6 come from a review of the
 release 2.1 tile-end change, worked from the plan's description and then on
-its first RTL with a lane testbench of the reviewer's own. The test names are the testbench's runs
+its first RTL with a lane testbench of the review's own. The test names are the testbench's runs
 (``+test=NAME``) and the flow's stages.
 
 .. list-table::

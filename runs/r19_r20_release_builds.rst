@@ -5,7 +5,7 @@ Run r19 is ``make release SIGNOFF_FLAGS=--record`` on a fresh clone of
 ``9ab2a4e`` (the 2.1 RTL frozen at ``e2e3cf1``, the spare cells, the ECO's
 hold margin) with an empty build folder, at eight threads, from 14:22 UTC.
 Run r20 is the same command on a fresh clone of ``ee8cfd4``, which adds the
-command port's register enables (``3867bb2``), from 14:56 UTC. The two ran
+command port's register enables (``3867bb2``, ``r20_rtl.patch``), from 14:56 UTC. The two ran
 side by side, and beside CI and bench runs, so their stage times are longer
 than a build alone.
 
@@ -65,4 +65,4 @@ failed, as it must on any violation, and the build stopped at 17:05 UTC.
 
 The fix for run r19's hold is a second ECO round on the first round's
 extracted result (``5_eco2``, *Care-area rasterizer floorplan and flow*,
-Hold margin). Run r21 continued run r19's build folder with it.
+Hold margin). Run r21 continued run r19's build folder with it, and a third round.

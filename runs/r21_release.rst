@@ -15,7 +15,8 @@ the hand-off set ``build/handoff/2.1``. No build of ``46344a8`` from an
 empty folder was run, so the claim that it repeats this database rests on
 the stage stamps and the fixed thread count, not on a run. ``signoff run
 ... --release`` then ran on both levels side by side, each with its own
-``--out``, from 18:47 UTC.
+``--out``, from 18:47 to 19:24 UTC, and passed on both, with the record
+compared against the rows that the build wrote.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +28,10 @@ the stage stamps and the fixed thread count, not on a run. ``signoff run
    * - ``care_raster_1200`` (833 ps)
      - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
        levels, faults, record (written)
-     - {REL1200}
+     - SIGNOFF PASS, 29 passed, release bars met (record compared)
    * - ``care_raster`` (943 ps)
      - SIGNOFF PASS, 28 passed; not applicable as above
-     - {REL1060}
+     - SIGNOFF PASS, 29 passed, release bars met
 
 The record check wrote ``runs/signoff.csv`` (``--record``), since the
 figures of 2.1 move from 2.0's. The own checks passed: the scan shift of the

@@ -997,3 +997,12 @@ after the tree and +12.8 ps after global routing, against 2.0's +27.1 and
 +25.5 ps, on the command port's ``cmd_valid`` into its head gate, whose RTL
 2.1 does not change (run r19).
 
+Size of 2.1
+~~~~~~~~~~~
+
+The 2.1 netlist synthesizes to 39,229 function cells (2.0: 37,369), and the
+released database holds 44,623 function cells and 336 spare cells without
+taps and fill (run r21). The estimate of 48,000 placed cells compares with
+the function cells alone. The 28 spare groups of twelve cells each are 0.75%
+of the cells (*Care-area rasterizer floorplan and flow*, Spare cells).
+

@@ -245,11 +245,14 @@ its first RTL with a lane testbench of the review's own. The test names are the 
        moves 3 cycles earlier with each tile on lane 1 alone. Of 350 random
        trees of this kind on all lanes, none came closer than 3 cycles. The
        first record of a tile reaches the writer 3 cycles after the tile's
-       first decode, and its 64 row writes then take 64 cycles, while the
-       16 fetches end within 63 cycles of that decode. A tile of 64 row
-       writes therefore cannot decode its last node one cycle before the
-       last row unless a load takes one of its slots. The 2.1 RTL also reads
-       64 cycles in this case.
+       first decode, and while its rows keep the writer busy from there its
+       64 row writes take 64 cycles, and the 16 fetches end within 63 cycles
+       of that decode. Such a tile cannot decode its last node one cycle
+       before the last row unless a load takes one of its slots. The 2.1
+       RTL also reads 64 cycles in this case. A tile whose rows come later
+       in its walk is paced by its walk instead, and a single interval can
+       then exceed 64 cycles while the mean stays at 64 (*Care-area
+       rasterizer interface*, Fetch arbitration and tile rate).
 
        ``+test=slots``, tile ends moved by loads, takes those slots. Lane 1
        alone gets eight tiles of that kind that end on eight leafless nodes.

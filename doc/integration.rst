@@ -2,8 +2,9 @@ Care-area rasterizer integration
 ================================
 
 The care-area rasterizer (``care_raster``) is a hard block of 185.328 x
-116.640 um on ASAP7. It holds 20 SRAM macros and about 42,000 cells (41,996
-without taps and fill in run r07) in one flat level, with its own power grid up to M9. The image
+116.640 um on ASAP7. It holds 20 SRAM macros and about 45,000 cells (44,623
+function cells and 336 spare cells without taps and fill in run r21) in one
+flat level, with its own power grid up to M9. The image
 computer carries two instances, one for each half of the sensor swath. Each
 takes host loads and commands and the register ring on its west edge, returns
 masks to the comparator on its east edge, and passes the 512-bit image bus
@@ -17,24 +18,25 @@ sizes, budgets and grid are derived in *Care-area rasterizer plan* and
 Hand-off set
 ------------
 
-One command builds release 2.0 from a clean checkout of its release commit,
-from the repository's root:
+One command builds release 2.1 from a checkout of its release commit,
+``46344a8``, from the repository's root:
 
 .. code-block:: text
 
    make release                      # build, both sign-offs, own checks, hand-off set
    make views-withdrawn-selftest     # the withdrawn-RAM test on planted views
 
-``make release`` builds the one 2.0 database, signs it off at the 1.2 GHz
+``make release`` builds the one 2.1 database, signs it off at the 1.2 GHz
 grade (``signoff/care_raster_1200.toml``) and at 1.06 GHz
 (``signoff/care_raster.toml``), runs the own checks and writes the hand-off
-set into ``build/handoff/2.0``. Every stage runs at eight threads, the only
+set into ``build/handoff/2.1``. Every stage runs at eight threads, the only
 count that the Makefile accepts, because placement and routing repeat exactly
 only at a fixed count. ``make views`` stops without building anything if a
 stage of the database is not up to date, so that a hand-off set always comes
-from the database that was signed off. Releases 1.0 and 1.1 are built the
-same way from their release commit, ``dcf9718``, whose ``make release``
-writes ``build/handoff/1.0`` and ``build/handoff/1.1``.
+from the database that was signed off. Release 2.0 is built the same way
+from its release commit, ``766ac83``, into ``build/handoff/2.0``, and
+releases 1.0 and 1.1 from theirs, ``dcf9718``, whose ``make release`` writes
+``build/handoff/1.0`` and ``build/handoff/1.1``.
 
 Each set is written from its final database. Every view is read back with
 the tool that uses it, and a view with an error or a warning that marks it
@@ -674,52 +676,26 @@ macro power in the IR figure.
 State of sign-off
 -----------------
 
-The current hand-off set is release 2.0's (``build/handoff/2.0``, run r15),
-whose figures are in section Release 2.0 below. The sets of releases 1.0 and
-1.1 come from run r10, one ``make release`` on a clean checkout of commit
-``dcf9718`` with an empty build folder. Both levels read SIGNOFF PASS, every
-own check passed on both, and ``signoff run --release`` passed on the 1.1
-configuration.
-
-.. list-table:: Sign-off figures of the two hand-off sets (run r10)
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - 1.0
-     - 1.1
-   * - Setup WNS at SS, every mode and clock
-     - 0
-     - +1.3 ps
-     - +0.7 ps
-   * - Hold WNS at SS, TT and FF, every mode
-     - 0
-     - +0.7 ps
-     - +0.7 ps
-   * - Port skew, every clock
-     - 5% of the period (30 ps at least)
-     - 39.4 ps worst, within each clock's limit
-     - 39.3 ps worst, within each clock's limit
-   * - Clock slew at TT
-     - 60 ps
-     - 52.8 ps
-     - 52.8 ps
-   * - Static IR drop, ``VDD`` and ``VSS``, at SS
-     - 3%
-     - 2.11% and 1.76%
-     - 2.11% and 1.76%
-   * - DRC, every window of the die
-     - no violation
-     - 0 (sign-off's seeds on 207 of 228 windows, the own check on
-       the rest)
-     - 0 (sign-off's seeds on 206 of 228 windows, the own check on
-       the rest)
+The current hand-off set is release 2.1's (``build/handoff/2.1``, run r21),
+whose figures are in section Release 2.1 below. Run r21 was ``make release``
+of commit ``46344a8`` in the build folder of run r19, a fresh clone of
+``9ab2a4e`` built from an empty folder, and it reused that build's stages
+through the first timing ECO, whose inputs were unchanged in content. No
+build of ``46344a8`` from an empty folder was run. Both grades read SIGNOFF
+PASS, every own check passed, and ``signoff run --release`` passed on both
+grades. Port skew in mode ``func`` reads 15.7 ps on ``core_clk``, 16.2 ps on
+``pass_clk`` and 21.7 ps on ``ring_clk``, within each clock's limit at both
+grades.
 
 The margins are small, so leave the block's own setup and hold margin to
-your level's timing. Sign-off's DRC checks a sample of the die in each run, and the
-windows that no sampled run drew were checked by the project's own run of
-the platform's deck, not by sign-off (run r11). The values are in ``signoff/report.json`` of each
-hand-off set of run r10.
+your level's timing. Sign-off's DRC drew 46 of the die's 228 windows of
+10 um in run r21, weighted to where there are more wires, and found no
+violation in them. The other 182 windows of the 2.1 GDS were not checked. The values are
+in ``report.json`` of each grade's sign-off folder in the hand-off set.
+
+The hand-off sets of release 2.0 (run r15) and of releases 1.0 and 1.1 (run
+r10) were each built by one ``make release`` on a clean checkout of their
+release commit with an empty build folder.
 
 Release 1.1
 -----------
@@ -890,13 +866,14 @@ one or two cycles in 2.0, so that tile or the next reads 65 or 66 cycles.
 Release 2.1 reads a record at the head one cycle after its decode, closes a
 tile one cycle after its last decode when the writer has nothing left, and
 hands the next tile's first record to the writer at the buffer exchange
-(*Care-area rasterizer interface*, Measured tile rate). With walks at the
-four-cycle loop and ready mask ports the last decode falls at least six
-cycles before the last row, so the workload and every tree of 16 fetches and
-64 row writes read 64 cycles on 2.0 and 1.1 as well. Node-store loads during
-traffic take fetch slots and can move a walk's end into that window. The
-bench's tile-end case moves it with loads on one lane and measures the tile
-intervals:
+(*Care-area rasterizer interface*, Measured tile rate). The workload reads
+64 cycles on 2.1, 2.0 and 1.1 alike. A single interval can exceed 64 cycles
+when a tile's rows come later in its walk than those of the tiles before it,
+while the mean stays at 64 (*Care-area rasterizer interface*, Fetch
+arbitration and tile rate). Node-store loads during traffic take fetch slots
+and can move a walk's end to within a cycle or two of the writer's last row.
+The bench's tile-end case moves it with loads on one lane and measures the
+tile intervals:
 
 .. list-table:: Tile intervals around a walk that ends late (``+test=slots``)
    :header-rows: 1

@@ -234,7 +234,9 @@ Loading the node store
 one transfer, and a waiting load takes the next node-store slot before any
 fetch, so the port accepts one load per cycle and loads during tile traffic
 cost tile rate. The
-node store keeps its contents through every reset and through scan shift.
+node store keeps its contents through every reset. Scan shift leaves it
+unchanged, but the first clock edges after shift can write one node from the
+shifted-in state, so the store is loaded again after scan (see Scan).
 
 Tile commands
 ~~~~~~~~~~~~~
@@ -272,10 +274,11 @@ writes.
 
 Only the lane's oldest unfinished tile hands leaves to the span writer. A
 younger context fetches its root and walks on until it decodes a node that has
-leaves, and then holds that node until it is the oldest. A context also holds
-a node while the leaf queue lacks room for all its leaves. The last node of a
-walk counts as having at least one leaf, its tile-end record, for both rules.
-Held cycles are counted by the ``HOLD_L`` counter.
+leaves, and then holds that node until it is the oldest. A tile stops
+holding back the younger ones when its walk decodes its last node. A context
+also holds a node while the leaf queue lacks room for all its leaves. The
+last node of a walk counts as having at least one leaf, its tile-end record,
+for both rules. Held cycles are counted by the ``HOLD_L`` counter.
 
 The span writer writes a leaf of size s as s row writes of one 16-pixel word
 each. The first write to a word in a tile writes the whole word, with code 0
@@ -332,6 +335,41 @@ same context's next request, is four cycles without contention, so each lane
 returns one tile per 64 cycles while its walks need at most 16 fetches and 64
 row writes, all four lanes are loaded and the mask ports are ready. The tile
 rate holds for leaf bursts no longer than the leaf queue's depth (24).
+
+The rate is a mean, and a single interval can exceed 64 cycles. With every
+lane loaded, each lane gets exactly 16 fetches per 64 cycles, so its 16-fetch
+walks run back to back, and the rows of a walk's last node cannot be written
+before the walk ends. When a tile's rows come later in its walk than those of
+the tiles before it, the tile returns more than 64 cycles after the one
+before it. Every later interval reads 64 again, so the lane stays behind a
+64-cycle schedule by that amount but falls no further behind. The figures
+below were measured by simulation of the release 2.1 RTL, with all four lanes
+loaded, the mask ports always ready and no loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Tiles on each lane
+     - Tile interval
+   * - Tree A, with tree B as the sixth tile. Tree A has a root with three
+       FULL quadrants and one MIXED one, a level-1 node of four MIXED
+       quadrants, 10 level-3 nodes below its first three children (six of
+       them with one FULL 2-pixel quadrant) and, last in the walk, a level-2
+       node with one FULL quadrant (16 fetches, 64 row writes). Tree B is the
+       same with no leaves at level 3 and four FULL quadrants in its last
+       node.
+     - 76 cycles from row 31 of the A before the first B to row 31 of that
+       B, then 64
+   * - A 15-fetch tile whose 64 rows all come from its last two nodes (two
+       level-1 nodes of four FULL quadrants after leafless nodes), among
+       16-fetch tiles whose rows come from the root
+     - 108 to 120 cycles before the 15-fetch tile
+   * - Long mixed streams
+     - 64.00 to 64.04 cycles on average
+
+The most that a lane was seen to fall behind a 64-cycle schedule is 56
+cycles. It is a measured figure, not a bound derived from the design.
 
 Measured tile rate
 ~~~~~~~~~~~~~~~~~~
@@ -441,14 +479,16 @@ No malformed input stops a walk or hangs a port. Each sets a sticky flag in
      - the quadrant is treated as EMPTY
      - ``RESERVED_STATE`` (0)
    * - MIXED quadrant in a 2-pixel node
-     - the quadrant is treated as EMPTY
+     - the quadrant is treated as EMPTY, and ``MIXED_PIXEL`` alone is set,
+       whatever the child index
      - ``MIXED_PIXEL`` (1)
    * - child index past 2047 (first-child index plus rank of the MIXED
        quadrant)
      - that quadrant is treated as EMPTY
      - ``CHILD_RANGE`` (2)
    * - node bits 33:23 not zero
-     - the bits are ignored
+     - the bits are ignored, and the flag is set when a walk decodes the
+       node, not when it is loaded
      - ``NODE_RESERVED`` (3)
    * - ``cmd_data`` bits 63:37 not zero
      - the bits are ignored
@@ -507,14 +547,16 @@ A node receives a whole frame and then acts on it:
   unchanged), and forwards the frame.
 
 A forwarded frame leaves ``ring_out_valid`` and ``ring_out_data`` as six
-consecutive bytes. It starts one ring cycle after the last byte arrived for
-an access to a ring-domain register or a frame that only passes, and after the
-core has answered for an access to a core register (about five ring cycles).
+consecutive bytes. For an access to a ring-domain register or a frame that
+only passes, its first byte is on ``ring_out_data`` in the ring cycle after
+the one in which its last byte was on ``ring_in_data``. For an access to a
+core register it starts after the core has answered (about five ring cycles).
 A frame that arrives with valid falling before its sixth byte is dropped and
 sets ``ABORTED``. The node holds one frame that waits to be forwarded and
-receives the next one meanwhile. A frame completed while the previous one is
-still waiting is dropped and sets ``OVERRUN``, so the host sends one frame at a
-time and waits for it to return around the ring.
+receives the next one meanwhile. A frame is dropped, setting ``OVERRUN``, if
+it completes while the previous one waits for the core or before the previous
+one's sixth byte is on ``ring_out_data``. The host therefore sends one frame at
+a time and waits for it to return around the ring.
 
 Registers
 ~~~~~~~~~
@@ -773,6 +815,10 @@ Clocks
      - 10 ns
      - 10 ns
 
+Every clock runs continuously in mode ``func``. The clocks are stopped only to
+change ``scan_en`` (see Scan). A class-map write reaches the core only on
+``core_clk`` edges.
+
 The three clocks are mutually asynchronous. Only the ring and core domains
 exchange signals: the class-map copy and the core register access, each a
 four-phase handshake through two-flop synchronizers with the data held stable
@@ -855,8 +901,9 @@ Every flop is a scan flop. There are eight chains, 0 to 5 on ``core_clk``, 6
 on ``pass_clk`` and 7 on ``ring_clk``, from ``scan_in[k]`` to
 ``scan_out[k]``. The chains invert, because the scan flops have only an
 inverted output. With ``scan_en`` high every clock gate is open, and the
-memories take no read or write. After scan patterns, reset every domain and
-load the node store again before functional use, because the register state
-is arbitrary. ``scan_out`` has no meaning while ``scan_en`` is low.
+memories take no read or write. After scan patterns, reset every domain,
+because the register state is arbitrary, and load the node store again before
+functional use (see Loading the node store). ``scan_out`` has no meaning
+while ``scan_en`` is low.
 Change ``scan_en`` only while every clock is stopped. Each mode's timing holds
 it constant, so no path from it is checked against a clock edge.

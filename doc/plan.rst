@@ -172,7 +172,10 @@ tile-end record that follows a leaf in the cycle of that leaf's last row, so a
 tile of exactly 64 row writes also takes 64 writer cycles. From release 2.0
 on, a record reaches the queue's head one cycle after its node's decode, so
 the tile-end record must be decoded at least two cycles before the leaf's
-last row for this to hold (the design review's row D2).
+last row for this to hold (the design review's row D2). The 64 cycles are a
+mean. A single interval can exceed them when a tile's rows come later in its
+walk than those of the tiles before it (*Care-area rasterizer interface*,
+Fetch arbitration and tile rate).
 
 The leaf queue absorbs bursts of leaves. The tile rate holds for bursts no
 longer than its depth.

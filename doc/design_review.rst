@@ -385,8 +385,10 @@ of 65 to 67 cycles that the walker did not cause.
        after the walk ends, so once a disturbance puts the last decode at
        W-4 or later the next tile is held back by the walker, not by the
        queue. With the four-cycle loop and no disturbance the last decode
-       falls at W-5 or earlier (W-6 on 2.0), so the phase of row D2 cannot
-       be reached from the ports with legal traffic alone.
+       falls at W-5 or earlier (W-6 on 2.0) while the tiles' rows keep the
+       writer busy from each walk's first node. The phase of row D2 is then
+       not reached with legal traffic alone. Tiles whose rows come later in
+       their walk are paced by the walk, as row D2 says.
      - moderate (test plan)
      - The rate is judged on streams of legal tiles, and a tile-end case
        that moves the phase must allow for the walker's own bound.

@@ -46,6 +46,8 @@ module ring_bridge (
   logic access_acknowledge_seen;
   logic config_needed;
   logic config_needed_seen;
+  logic copy_busy;
+  logic copy_busy_seen;
 
   sync_bit u_copy_request_sync (
     .clk (core_clk),
@@ -77,6 +79,12 @@ module ring_bridge (
     .q   (config_needed_seen)
   );
 
+  sync_bit u_copy_busy_sync (
+    .clk (core_clk),
+    .d   (copy_busy),
+    .q   (copy_busy_seen)
+  );
+
   // Start a copy after a ring reset, a class map write or a core request
   logic        copy_pending;
   logic        copy_start;
@@ -92,6 +100,17 @@ module ring_bridge (
     end else begin
       copy_pending <= class_map_written | (copy_pending & ~copy_start);
       copy_request <= copy_start | (copy_request & ~copy_acknowledge_seen);
+    end
+  end
+
+  // Report a write or copy not yet taken by the core. The level is registered for its
+  // synchronizer. It rises with the request and falls one edge after it, so the core
+  // never sees it low while its last request is still high.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      copy_busy <= 1'b1;
+    end else begin
+      copy_busy <= class_map_written | copy_pending | copy_start | copy_request;
     end
   end
 
@@ -140,7 +159,16 @@ module ring_bridge (
     end
   end
 
-  assign config_valid = ~config_needed;
+  // Admit commands once the core holds the ring's map. A write made while the first copy
+  // waits for the core is copied again, so after the first take the core also waits until
+  // the ring has no write or copy left and its last request has fallen.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      config_valid <= 1'b0;
+    end else begin
+      config_valid <= config_valid | (~config_needed & ~copy_request_seen & ~copy_busy_seen);
+    end
+  end
 
   clock_gate u_map_gate (
     .clk     (core_clk),

@@ -52,8 +52,8 @@ reason = "each domain's reset pin goes only into the first stage of its own two-
 # Handshake levels between the ring and core domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_bridge.copy_request*", "u_ring_bridge.access_request*", "u_ring_bridge.copy_acknowledge*", "u_ring_bridge.access_acknowledge*", "u_ring_bridge.config_needed*"]
-reason = "four-phase request and acknowledge levels and the core's copy request, each through a two-flop sync_bit"
+from = ["u_ring_bridge.copy_request*", "u_ring_bridge.access_request*", "u_ring_bridge.copy_acknowledge*", "u_ring_bridge.access_acknowledge*", "u_ring_bridge.config_needed*", "u_ring_bridge.copy_busy*"]
+reason = "four-phase request and acknowledge levels, the core's copy request and the ring's copy-busy level, each through a two-flop sync_bit"
 
 # Words held stable from request to acknowledge
 [[crossing]]

@@ -160,8 +160,8 @@ ci-flow:
 		four-state four-state-selftest vt-mix vt-mix-selftest
 
 # Clock tree, routing, fill and hand-off views
-HANDOFF_DIR ?= build/handoff/2.1
-RELEASE ?= 2.1
+HANDOFF_DIR ?= build/handoff/2.2
+RELEASE ?= 2.2
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)_1200
 SIGNOFF_DIR_1060 ?= build/signoff/$(DESIGN)
 export HANDOFF_DIR
@@ -399,7 +399,7 @@ lef-compare:
 lef-compare-selftest:
 	tests/lef_compare_selftest.sh build/lef_compare_selftest
 
-# Release 2.1 from a clean checkout: build, both sign-offs on the one database, own checks, hand-off set
+# Release 2.2 from a clean checkout: build, both sign-offs on the one database, own checks, hand-off set
 release:
 	@$(MAKE) --no-print-directory netlist power-sources
 	@status=0; $(MAKE) --no-print-directory -k -j2 signoff-1200 signoff-1060 || status=1; \

@@ -103,8 +103,9 @@ its first RTL with a lane testbench of the review's own. The test names are the 
        ring has copied its map again, 20 to 35 core cycles later, so the
        first rows of a tile sent at once carry the unmapped code.
      - serious
-     - ``cmd_ready`` stays low after a core reset until the first class-map
-       copy has reached the core.
+     - ``cmd_ready`` stays low after a core reset until the core holds the
+       class map of the ring's registers (*Care-area rasterizer interface*,
+       Tile commands).
      - ``+test=reset`` (class 3 mapped to 7, core reset, command in the first
        cycle that ``cmd_ready`` allows, every row checked for 7)
    * - C2
@@ -178,8 +179,7 @@ its first RTL with a lane testbench of the review's own. The test names are the 
        ``read_hold[5:0]``
    * - E3
      - After a core reset, ``cmd_ready`` stays low with the command port
-       empty until the first class-map copy arrives, 20 to 35 core cycles
-       later (row C1). A host that kept a command offered on ``cmd_*``
+       empty until the core holds the ring's class map (row C1). A host that kept a command offered on ``cmd_*``
        through the reset reads ``IDLE`` as 0x3F in that window, because an
        offered command is in no place that ``IDLE`` shows. It then writes the
        map as the Class map rule allows, but the command enters when

@@ -250,9 +250,17 @@ port then fills. The command port holds two commands, and ``cmd_ready`` is low w
 it holds two. The command at its head waits while its lane holds four tiles,
 which also blocks the command behind it.
 
-After a core reset, ``cmd_ready`` stays low until the first copy of the class
-map from the ring domain has reached the core (see Resets), so the first tile
-after a core reset is already written with the configured map.
+After a core reset, ``cmd_ready`` stays low until the core holds the class
+map that ``CLASS_MAP_LO`` and ``CLASS_MAP_HI`` hold on the ring. The core
+takes a copy of the map, and the ring copies it again for every write that
+came after the copy started, so ``cmd_ready`` rises only once the core has
+taken a copy and the ring has no write or copy left that the core has not
+taken. Every write whose frame has come back done before ``cmd_ready`` rises
+is therefore in the first tile after the reset, whether it was made during
+the core reset, at power-up between the release of ``ring_rst_n`` and that of
+``core_rst_n``, or after the release. With no such write, ``cmd_ready`` rises
+six to eight ring cycles after ``core_rst_n`` rises (70 to 86 cycles of
+``core_clk`` at 0.833 ns in the testbench's core-reset run).
 
 The host may lower ``cmd_valid`` without a transfer, for example to hold back
 commands while it changes the class map (see Class map).
@@ -567,7 +575,9 @@ the releases in which a row applies. Release 1.1 differs from 1.0 only in the
 value of ``ID`` and in ``IDLE``, which 1.0 does not have: in 1.0 address 0x12
 is not listed, so it reads as zero and ignores writes. Release 2.0, the
 1.2 GHz grade, has the registers of 1.1 and differs from it only in the value
-of ``ID``. Read ``ID`` to tell the releases apart.
+of ``ID``. Release 2.2 reads the ``ID`` of 2.1 and differs from it only in
+when ``cmd_ready`` rises after a core reset (see Tile commands). Read ``ID``
+to tell the other releases apart.
 
 .. list-table::
    :header-rows: 1
@@ -732,8 +742,8 @@ the edge at which row 31 of the previous tile is transferred.
 
 A command offered on ``cmd_*`` and not yet transferred is not in the core
 and shows in no bit of ``IDLE``. After a core reset, for example, ``cmd_ready``
-stays low until the first copy of the class map has arrived, and ``IDLE``
-reads 0x3F meanwhile even if ``cmd_valid`` is high.
+stays low until the core holds the ring's class map (see Tile commands), and
+``IDLE`` reads 0x3F meanwhile even if ``cmd_valid`` is high.
 
 A command waiting in the command port is in no lane yet, and only bit 5
 shows it. A command waits at the head while its lane holds four tiles, so
@@ -777,7 +787,7 @@ reads 0x1B.
        ``IDLE`` reads 0x3F from cycle 1 after the synchronized reset falls
        until the first transfer after it: bit 4 falls in cycle 1 after the
        first load, and bit 5 in cycle 1 after the first command, which
-       ``cmd_ready`` admits only after the class map has arrived. A read that
+       ``cmd_ready`` admits only once the core holds the ring's class map. A read that
        has waited through the reset is answered in cycle 1 after the
        synchronized reset falls at the earliest. Answered in that cycle it
        returns 0x3F, and answered later it shows the transfers since the
@@ -822,8 +832,9 @@ change ``scan_en`` (see Scan). A class-map write reaches the core only on
 The three clocks are mutually asynchronous. Only the ring and core domains
 exchange signals: the class-map copy and the core register access, each a
 four-phase handshake through two-flop synchronizers with the data held stable
-from request to acknowledge, and the core's level that asks for a first copy
-after a core reset, through a two-flop synchronizer. The core keeps each
+from request to acknowledge, the core's level that asks for a first copy
+after a core reset, and the ring's level that reports a write or copy not yet
+taken by the core, each through a two-flop synchronizer. The core keeps each
 acknowledge through a core reset, so a word that the ring is taking never
 changes under it.
 
@@ -873,8 +884,9 @@ resets can be applied in any order and overlap in any way.
 At power-up every register holds an arbitrary value until its domain's reset
 has acted, and the ring can raise a class-map copy from that state. Assert all
 three resets at power-up, hold each for its minimum length, and release
-``core_rst_n`` no earlier than ``ring_rst_n``. The first copy that the core
-takes is then the ring's identity map, and ``cmd_ready`` rises only after it.
+``core_rst_n`` no earlier than ``ring_rst_n``. The map that ``cmd_ready``
+waits for (see Tile commands) is then the ring's identity map, or the map
+written between the two releases.
 
 Transfers lost at a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -890,9 +902,8 @@ Transfers lost at a reset
 * Pass reset: the two words in the pass-through stages are lost.
 
 A port accepts a transfer in the first cycle after its synchronized reset
-falls. ``load_ready`` rises in that cycle. ``cmd_ready`` rises one cycle after
-the class map has arrived in the core, and never before the first cycle after
-the synchronized reset falls.
+falls. ``load_ready`` rises in that cycle. ``cmd_ready`` rises later, once
+the core holds the ring's class map (see Tile commands).
 
 Scan
 ----

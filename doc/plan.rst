@@ -237,7 +237,8 @@ Clocks and modes
 
 The three clocks are mutually asynchronous in both modes. Only the register
 ring's handshakes cross clocks: the class-map copy from ring to core, the core
-register access, and the core's request for a first copy after a core reset.
+register access, the core's request for a first copy after a core reset, and
+the ring's report of a write or copy that the core has not yet taken.
 Each crossing goes through a ``sync_bit`` and carries data that is held stable
 from request to acknowledge. The constraints bound every crossing with
 ``set_max_delay -ignore_clock_latency`` and cut its hold check.

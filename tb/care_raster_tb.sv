@@ -220,6 +220,14 @@ module care_raster_tb;
     return $sformatf("%032h", row);
   endfunction
 
+  // Check that every pixel of a row comes from one of two expected rows
+  function automatic bit row_blends(logic [127:0] row, logic [127:0] first, logic [127:0] second);
+    for (int p = 0; p < TILE_SIZE; p++)
+      if (row[4*p +: 4] !== first[4*p +: 4] && row[4*p +: 4] !== second[4*p +: 4])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Check one mask row that transfers at the coming edge
   function automatic void take_row(int lane);
     expected_tile tile;
@@ -233,7 +241,9 @@ module care_raster_tb;
     tile = expected[lane][0];
     row = next_row[lane];
     foreach (tile.options[k])
-      if (tile.options[k].rows[row] === mask_data[lane])
+      if (tile.options[k].rows[row] === mask_data[lane] ||
+          (tile.blend != null &&
+           row_blends(mask_data[lane], tile.options[k].rows[row], tile.blend.rows[row])))
         matching.push_back(tile.options[k]);
     if (mask_origin[lane] !== tile.options[0].origin)
       fail($sformatf("lane %0d tile %0d row %0d: origin %06h, expected %06h", lane, tile.serial,
@@ -241,7 +251,11 @@ module care_raster_tb;
     if (mask_last[lane] !== (row == TILE_SIZE - 1))
       fail($sformatf("lane %0d tile %0d row %0d: last is %b", lane, tile.serial, row,
                      mask_last[lane]));
-    if (matching.size() == 0)
+    if (matching.size() == 0 && tile.blend != null)
+      fail($sformatf("lane %0d tile %0d row %0d: data %s, expected %s or %s in each pixel", lane,
+                     tile.serial, row, row_text(mask_data[lane]),
+                     row_text(tile.options[0].rows[row]), row_text(tile.blend.rows[row])));
+    else if (matching.size() == 0)
       fail($sformatf("lane %0d tile %0d row %0d: data %s, expected %s", lane, tile.serial, row,
                      row_text(mask_data[lane]), row_text(tile.options[0].rows[row])));
     else
@@ -692,8 +706,9 @@ module care_raster_tb;
 
   // Minimum-length resets of every domain, from power-up or any state
   // Checks start once each synchronized reset has risen, because outputs mean
-  // nothing before the reset has acted.
-  task automatic start_up();
+  // nothing before the reset has acted. With hold_core the core stays in reset
+  // for the caller to release.
+  task automatic start_up(bit hold_core = 1'b0);
     ring_reset_held = 1'b0;
     fork
       begin
@@ -705,7 +720,8 @@ module care_raster_tb;
         core_wait(1);
         // Release the core no earlier than the ring, as the power-up order requires
         wait (ring_reset_held);
-        core_rst_n = 1'b1;
+        if (!hold_core)
+          core_rst_n = 1'b1;
       end
       begin
         @(negedge pass_clk);
@@ -728,6 +744,8 @@ module care_raster_tb;
       end
     join
     model.set_identity_map();
+    if (hold_core)
+      return;
     wait_command_ready();
     note("out of reset");
   endtask
@@ -1587,6 +1605,7 @@ module care_raster_tb;
   // Core reset
 
   task automatic test_core_reset();
+    int full1;
     int full3;
     int many [$];
     int sixteen [$];
@@ -1600,6 +1619,7 @@ module care_raster_tb;
       many.push_back(trees.random_tree(21, 400, 40, 80));
     for (int k = 0; k < 6; k++)
       sixteen.push_back(trees.random_tree(16, 64, 16, 50));
+    full1 = trees.full_tile(4'd1);
     roots = sixteen;
     roots.push_back(full3);
     load_all();
@@ -1768,6 +1788,157 @@ module care_raster_tb;
     command(1, sixteen[2]);
     wait_idle(2000);
     check_counters("counters at the end");
+
+    map_write_in_core_reset(full1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Class-map write during a core reset, against the first command after it
+
+  // The core reset lasts MAP_RESET_CYCLES ring cycles. The write's last byte reaches the ring
+  // node from MAP_LEAD_FIRST ring cycles before the release to -MAP_LEAD_LAST after it.
+  localparam int MAP_RESET_CYCLES = 36;
+  localparam int MAP_LEAD_FIRST = 30;
+  localparam int MAP_LEAD_LAST = -4;
+
+  task automatic map_write_in_core_reset(int root);
+    logic [31:0] old_map;
+    logic [31:0] new_map;
+    logic [63:0] data;
+    logic [47:0] reply;
+    expected_tile tile;
+    longint start;
+    longint release_cycle;
+    longint transfer_cycle;
+    realtime release_time;
+    realtime period;
+    realtime ready_time;
+    real forwarded;
+    int waited;
+    int lane;
+    int errors_before;
+    int failed_points;
+    string when;
+    string rule;
+    string verdict;
+    bit strict;
+
+    note($sformatf("class 1 written from D to A with its last byte %0d to %0d ring cycles before a core release",
+                   MAP_LEAD_FIRST, MAP_LEAD_LAST));
+    failed_points = 0;
+    for (int lead = MAP_LEAD_FIRST; lead >= MAP_LEAD_LAST; lead--) begin
+      lane = (lead + 8) % 4;
+      old_map = model.map_word(1'b0);
+      old_map[7:4] = 4'hd;
+      new_map = old_map;
+      new_map[7:4] = 4'ha;
+
+      // Map class 1 to code D with every lane idle
+      ring_write(ADDR_CLASS_MAP_LO, old_map);
+      model.set_map_word(1'b0, old_map);
+      ring_wait_cycles(20);
+
+      // Queue the write so that its last byte arrives lead ring cycles before the release
+      // The queue is filled between ring edges, so its first entry goes out at the next one.
+      wait (ring_tx.size() == 0);
+      @(posedge ring_clk);
+      start = ring_negedge;
+      ring_rx_frames.delete();
+      ring_rx_latency.delete();
+      repeat (MAP_RESET_CYCLES - lead - 6)
+        ring_tx.push_back({1'b0, 8'h00});
+      ring_push(make_frame(0, 1'b1, 1'b0, ADDR_CLASS_MAP_LO, new_map));
+
+      // Reset the core from the same ring edge and offer the command once the reset acts
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_wait(4);
+      data = make_command(lane, root[10:0], 12'(lead - MAP_LEAD_LAST), 12'd1);
+      queue_command(data, null);
+      model.set_map_word(1'b0, new_map);
+      while (ring_negedge < start + MAP_RESET_CYCLES)
+        @(posedge ring_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_cycle = core_cycle;
+      release_time = $realtime;
+      errors_before = errors;
+
+      // Wait for the transfer
+      waited = 0;
+      while (expected[lane].size() == 0 && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (expected[lane].size() == 0) begin
+        fail($sformatf("write %0d ring cycles before the core release: cmd_ready stays low",
+                       lead));
+        failed_points++;
+        wait_idle(3000, 10);
+        continue;
+      end
+      transfer_cycle = command_cycle[lane][command_cycle[lane].size() - 1];
+
+      // Time the rise of cmd_ready, the positive edge before the transfer's negative edge
+      period = ($realtime - release_time) / real'(core_cycle - release_cycle);
+      ready_time = release_time + real'(transfer_cycle - release_cycle) * period - period / 2.0;
+
+      // Hold the rows to the written map if the node forwarded the frame a ring cycle or more
+      // before the rise. A write carried out later may still be on its way through the
+      // synchronizers and is copied during the tile, so each pixel may carry either code.
+      // A first byte that the bench has not taken by now left the node less than a ring
+      // cycle before the rise.
+      strict = 1'b0;
+      if (ring_rx_frames.size() > 0 || ring_rx_count > 0)
+        strict = ring_period * (real'(ring_rx_start) - 0.5) <= ready_time - ring_period;
+      if (!strict) begin
+        tile = expected[lane][0];
+        if (next_row[lane] != 0)
+          fail("bench: first row of the reset sweep taken before its check was set");
+        model.set_map_word(1'b0, old_map);
+        tile.blend = model.command(data);
+        model.set_map_word(1'b0, new_map);
+      end
+
+      // Check the frame and the rows
+      waited = 0;
+      while (ring_rx_frames.size() == 0 && waited < 100) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (ring_rx_frames.size() == 0) begin
+        fail($sformatf("write %0d ring cycles before the core release never came back", lead));
+        forwarded = 0.0;
+      end else begin
+        reply = ring_rx_frames.pop_front();
+        if (reply !== make_frame(0, 1'b1, 1'b1, ADDR_CLASS_MAP_LO, new_map))
+          fail($sformatf("write %0d ring cycles before the core release came back as %012h",
+                         lead, reply));
+        forwarded = (ready_time - ring_period * (real'(ring_rx_start) - 0.5)) / ring_period;
+      end
+      wait_idle(3000, 10);
+
+      if (lead > 0)
+        when = $sformatf("%0d ring cycles before", lead);
+      else if (lead < 0)
+        when = $sformatf("%0d ring cycles after", -lead);
+      else
+        when = "at";
+      if (strict)
+        rule = "rows must read A";
+      else
+        rule = "each pixel may read A or D";
+      verdict = "pass";
+      if (errors != errors_before) begin
+        verdict = $sformatf("fail with %0d errors", errors - errors_before);
+        failed_points++;
+      end
+      note($sformatf("last byte %s the release, frame left the node %.1f ring cycles before cmd_ready rose, lane %0d took the command %0d core cycles after the release: %s, %s",
+                     when, forwarded, lane, transfer_cycle - release_cycle, rule, verdict));
+    end
+    note($sformatf("%0d of %0d write points fail", failed_points,
+                   MAP_LEAD_FIRST - MAP_LEAD_LAST + 1));
+    check_counters("counters after the class-map writes in a core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2319,6 +2490,8 @@ module care_raster_tb;
 
   task automatic test_scan();
     int roots [$];
+    int mapped;
+    logic [31:0] low;
 
     trees = new(0, 1800);
     for (int k = 0; k < 6; k++)
@@ -2346,8 +2519,24 @@ module care_raster_tb;
     scan_in = 8'd0;
     core_wait(4);
 
-    note("resets after shift, node store kept");
-    start_up();
+    // Map class 4 to code D between the ring's release and the core's
+    note("resets after shift, class 4 mapped to code D before the core release");
+    start_up(1'b1);
+    // Let the ring's synchronized reset fall before the write, or the node drops the frame
+    ring_wait_cycles(3);
+    low = model.map_word(1'b0);
+    low[19:16] = 4'hd;
+    ring_write(ADDR_CLASS_MAP_LO, low);
+    model.set_map_word(1'b0, low);
+    mapped = trees.full_tile(4'd4);
+    load_all();
+    command(0, mapped);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_command_ready();
+    wait_idle(4000);
+
+    note("node store kept through shift and resets");
     foreach (roots[k])
       command((k + 1) % 4, roots[k]);
     wait_idle(4000);

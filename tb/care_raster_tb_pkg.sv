@@ -233,6 +233,8 @@ package care_raster_tb_pkg;
   class expected_tile;
     tile_result options [$];
     int serial;
+    // Rows written during a class-map copy may take any pixel from this result instead
+    tile_result blend;
   endclass
 
   // Command waiting for the port, with an optional second outcome

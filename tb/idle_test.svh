@@ -432,7 +432,10 @@
     bit gap_seen;
     bit before_seen;
     bit after_seen;
+    int missed;
+    int miss_step [3] = '{0, 1, -1};
     other = (lane + 1) % 4;
+    missed = 0;
     offer_seen = 1'b0;
     gap_seen = 1'b0;
     before_seen = 1'b0;
@@ -443,17 +446,20 @@
       idle_hold_at_row(lane, TILE_SIZE - 1);
 
       // Held row: bit L reads 0 in offer cycles and between them
-      for (int read = 0; read < 3 && !(offer_seen && gap_seen); read++) begin
+      // A read that misses its marker moves the next aim by one cycle either way, because
+      // the answer cycle can move by one from frame to frame and a missed read teaches nothing.
+      for (int read = 0; read < 6 && !(offer_seen && gap_seen); read++) begin
         ring_wait_cycles($urandom_range(0, 2));
         fork
           idle_read($sformatf("row 31 of lane %0d held", lane), value, pinned);
           begin
             idle_frame_base(base);
-            idle_wait_cycle(base + idle_aim(read) - 1);
+            idle_wait_cycle(base + idle_offset + miss_step[missed % 3] - 1);
             idle_marker_load();
           end
         join
         idle_learn(pinned, base);
+        missed = pinned >= 0 ? 0 : missed + 1;
         if (pinned >= 0 && idle_offers[idle_slot(pinned)][lane])
           offer_seen = 1'b1;
         if (pinned >= 0 && !idle_offers[idle_slot(pinned)][lane])

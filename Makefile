@@ -203,7 +203,7 @@ route: cts
 		env STAGE=5_route $(OPENROAD) flow/extract.tcl
 	$(call stage_reports,5_route,$(RESULT_DIR)/5_route.spef)
 
-# The second and third ECO rounds each repair the round before's extracted result in a folder of
+# The second, third and fourth ECO rounds each repair the round before's extracted result in a folder of
 # their own, where that result stands as the routed stage: a hold buffer in front of one load
 # speeds the driver's other loads, and only the extraction after routing shows their hold
 ECO_ROUND := mkdir -p $(RESULT_DIR)/eco2 && ln -sf ../5_eco.odb $(RESULT_DIR)/eco2/5_route.odb && \
@@ -212,6 +212,9 @@ ECO_ROUND := mkdir -p $(RESULT_DIR)/eco2 && ln -sf ../5_eco.odb $(RESULT_DIR)/ec
 ECO_ROUND3 := mkdir -p $(RESULT_DIR)/eco3 && ln -sf ../5_eco2.odb $(RESULT_DIR)/eco3/5_route.odb && \
 	ln -sf ../eco2/5_eco.spef $(RESULT_DIR)/eco3/5_route.spef && RESULT_DIR=$(RESULT_DIR)/eco3 $(OPENROAD) flow/eco.tcl && \
 	cp $(RESULT_DIR)/eco3/5_eco.odb $(RESULT_DIR)/5_eco3.odb
+ECO_ROUND4 := mkdir -p $(RESULT_DIR)/eco4 && ln -sf ../5_eco3.odb $(RESULT_DIR)/eco4/5_route.odb && \
+	ln -sf ../eco3/5_eco.spef $(RESULT_DIR)/eco4/5_route.spef && RESULT_DIR=$(RESULT_DIR)/eco4 $(OPENROAD) flow/eco.tcl && \
+	cp $(RESULT_DIR)/eco4/5_eco.odb $(RESULT_DIR)/5_eco4.odb
 
 final: route
 	@$(MAKE) --no-print-directory final-stages
@@ -230,12 +233,16 @@ final-stages:
 		flow/eco.tcl flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- \
 		sh -c '$(ECO_ROUND3)'
 	@cat $(RESULT_DIR)/eco3/reports/5_eco_summary.txt
+	@$(STAGE) 5_eco4 $(RESULT_DIR)/5_eco4.odb $(RESULT_DIR)/5_eco3.odb $(RESULT_DIR)/eco3/5_eco.spef \
+		flow/eco.tcl flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- \
+		sh -c '$(ECO_ROUND4)'
+	@cat $(RESULT_DIR)/eco4/reports/5_eco_summary.txt
 	@$(MAKE) --no-print-directory fill-stages
 
-# Fill, GDS, parasitics and reports of the result folder's 5_eco3.odb
+# Fill, GDS, parasitics and reports of the result folder's 5_eco4.odb
 .PHONY: fill-stages
 fill-stages:
-	@$(STAGE) 6_final $(RESULT_DIR)/6_final.def $(RESULT_DIR)/5_eco3.odb flow/final.tcl flow/layout_boxes.tcl $(SETTINGS) -- \
+	@$(STAGE) 6_final $(RESULT_DIR)/6_final.def $(RESULT_DIR)/5_eco4.odb flow/final.tcl flow/layout_boxes.tcl $(SETTINGS) -- \
 		$(OPENROAD) flow/final.tcl
 	@$(STAGE) 6_final_gds $(RESULT_DIR)/6_final.gds $(RESULT_DIR)/6_final.def flow/stream_gds.py $(PLATFORM_STAMP) -- \
 		klayout -zz -r flow/stream_gds.py -rd design_name=$(DESIGN) -rd def_file=$(RESULT_DIR)/6_final.def \
@@ -331,6 +338,10 @@ eco:
 		flow/eco.tcl flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- \
 		sh -c '$(ECO_ROUND3)'
 	@cat $(RESULT_DIR)/eco3/reports/5_eco_summary.txt
+	@$(STAGE) 5_eco4 $(RESULT_DIR)/5_eco4.odb $(RESULT_DIR)/5_eco3.odb $(RESULT_DIR)/eco3/5_eco.spef \
+		flow/eco.tcl flow/eco_report.tcl flow/extract.tcl $(CONSTRAINTS) $(SETTINGS) -- \
+		sh -c '$(ECO_ROUND4)'
+	@cat $(RESULT_DIR)/eco4/reports/5_eco_summary.txt
 
 # Pass-through hop wire by layer beside all signal wire and the global route's usage
 pass-hop: final

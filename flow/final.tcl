@@ -5,7 +5,7 @@ source flow/load.tcl
 set_thread_count $thread_count
 
 read_platform_lefs
-read_stage $result_dir/5_eco3.odb
+read_stage $result_dir/5_eco4.odb
 
 # Fill every row gap with decap first, then filler
 filler_placement $fill_cells

@@ -2492,12 +2492,14 @@ module care_raster_tb;
     int roots [$];
     int mapped;
     logic [31:0] low;
+    logic [63:0] first_loads [$];
 
     trees = new(0, 1800);
     for (int k = 0; k < 6; k++)
       roots.push_back(trees.random_tree($urandom_range(1, 16), 200, 30, 50));
     roots.push_back(trees.full_tile(4'd7));
     roots.push_back(trees.empty_end_tile(4'd2, 4'd3));
+    first_loads = trees.loads;
     load_all();
     wait_loads();
     set_class_map({$urandom}, {$urandom});
@@ -2536,7 +2538,12 @@ module care_raster_tb;
     wait_command_ready();
     wait_idle(4000);
 
-    note("node store kept through shift and resets");
+    // Load the first trees again, because the first edges after shift can write one node
+    // from the shifted-in state (interface, Loading the node store)
+    note("first trees loaded again after shift and resets");
+    foreach (first_loads[k])
+      load_queue.push_back(first_loads[k]);
+    wait_loads();
     foreach (roots[k])
       command((k + 1) % 4, roots[k]);
     wait_idle(4000);

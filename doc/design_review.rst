@@ -107,7 +107,12 @@ its first RTL with a lane testbench of the review's own. The test names are the 
        class map of the ring's registers (*Care-area rasterizer interface*,
        Tile commands).
      - ``+test=reset`` (class 3 mapped to 7, core reset, command in the first
-       cycle that ``cmd_ready`` allows, every row checked for 7)
+       cycle that ``cmd_ready`` allows, every row checked for 7).
+       ``+test=core_reset`` writes the map while the core is in reset, with
+       the write's last byte from 30 ring cycles before the release to 4
+       after it, and checks every row of a command offered through the
+       release. ``+test=scan`` writes the map between the ring's and the
+       core's release after scan. Both fail on the 2.1 RTL.
    * - C2
      - Static IR drop judged at the typical corner (0.70 V) passes at 3.0%
        on a grid that reaches about 3.5% at the slow corner's 0.63 V, where

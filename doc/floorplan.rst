@@ -851,14 +851,17 @@ A buffer in front of one load takes that load off its driver, so the
 driver's other loads switch earlier and their hold falls. In run r19 the
 round that brought 139 endpoints to 5 ps left 10 others below zero after
 extraction, the worst at -3.5 ps, and sign-off failed on them. The timing ECO
-therefore runs three times. The second round (``5_eco2``) runs the same
+therefore runs four times. The second round (``5_eco2``) runs the same
 script in ``build/care_raster/eco2``, where the first round's database and
 parasitics stand as the routed stage, and repairs what the first round's
-extraction shows. In run r21 it brought 25 endpoints below 5 ps to 4, with
-two tile-buffer write-data pins at 0.0 ps, whose drivers' other loads it had
-buffered. The third round (``5_eco3``, in ``eco3``) repairs the second
-round's result in the same way, and the fill stage reads its database. Each
-round's reports are in its own folder's ``reports``.
+extraction shows. The third and fourth rounds (``5_eco3`` and ``5_eco4``, in
+``eco3`` and ``eco4``) each repair the round before's result in the same
+way, and the fill stage reads the fourth round's database. Each round's
+reports are in its own folder's ``reports``. In run r22, with three rounds,
+they left 22, 3 and 2 endpoints below 5 ps, and sign-off read hold at +0.4
+ps. A fourth round on that database left one endpoint at 5.0 ps. In run r23
+the four rounds left 19, 1, 1 and 1 endpoints below 5 ps, the last at 5.0
+ps, which the third and fourth rounds left without a buffer.
 
 The macros' hold check is a flat 50 ps from their typical-only views at
 every corner. A 10 ps target on macro pins, 5 ps more for that view, would

@@ -18,25 +18,28 @@ sizes, budgets and grid are derived in *Care-area rasterizer plan* and
 Hand-off set
 ------------
 
-One command builds release 2.1 from a checkout of its release commit,
-``46344a8``, from the repository's root:
+One command builds release 2.2 from a checkout of its release commit,
+``dcc6310``, from the repository's root:
 
 .. code-block:: text
 
    make release                      # build, both sign-offs, own checks, hand-off set
    make views-withdrawn-selftest     # the withdrawn-RAM test on planted views
 
-``make release`` builds the one 2.1 database, signs it off at the 1.2 GHz
+``make release`` builds the one 2.2 database, signs it off at the 1.2 GHz
 grade (``signoff/care_raster_1200.toml``) and at 1.06 GHz
 (``signoff/care_raster.toml``), runs the own checks and writes the hand-off
-set into ``build/handoff/2.1``. Every stage runs at eight threads, the only
-count that the Makefile accepts, because placement and routing repeat exactly
-only at a fixed count. ``make views`` stops without building anything if a
+set into ``build/handoff/2.2``. Every stage runs at eight threads, the only
+count that the Makefile accepts. Placement and the clock tree repeat at that
+count, but global routing did not repeat between two builds of the same
+inputs (runs r22 and r23), so a rebuild gives a database of its own, which
+sign-off judges again. ``make views`` stops without building anything if a
 stage of the database is not up to date, so that a hand-off set always comes
-from the database that was signed off. Release 2.0 is built the same way
-from its release commit, ``766ac83``, into ``build/handoff/2.0``, and
-releases 1.0 and 1.1 from theirs, ``dcf9718``, whose ``make release`` writes
-``build/handoff/1.0`` and ``build/handoff/1.1``.
+from the database that was signed off. Release 2.1 is built the same way from
+its release commit, ``46344a8``, into ``build/handoff/2.1``, release 2.0
+from ``766ac83`` into ``build/handoff/2.0``, and releases 1.0 and 1.1 from
+``dcf9718``, whose ``make release`` writes ``build/handoff/1.0`` and
+``build/handoff/1.1``.
 
 Each set is written from its final database. Every view is read back with
 the tool that uses it, and a view with an error or a warning that marks it
@@ -676,24 +679,28 @@ macro power in the IR figure.
 State of sign-off
 -----------------
 
-The current hand-off set is release 2.1's (``build/handoff/2.1``, run r21),
-whose figures are in section Release 2.1 below. Run r21 was ``make release``
-of commit ``46344a8`` in the build folder of run r19, a fresh clone of
-``9ab2a4e`` built from an empty folder, and it reused that build's stages
-through the first timing ECO, whose inputs were unchanged in content. No
-build of ``46344a8`` from an empty folder was run. Both grades read SIGNOFF
-PASS, every own check passed, and ``signoff run --release`` passed on both
-grades. Port skew in mode ``func`` reads 15.7 ps on ``core_clk``, 16.2 ps on
-``pass_clk`` and 21.7 ps on ``ring_clk``, within each clock's limit at both
-grades.
+The current hand-off set is release 2.2's (``build/handoff/2.2``), whose
+figures are in section Release 2.2 below. Its database comes from run r23,
+``make release`` of commit ``20d9bcf`` on a fresh clone with an empty build
+folder. That run read SIGNOFF PASS at the 1.2 GHz grade, but its 1.06 GHz
+sign-off failed on the gate-level scan run, whose testbench expected the node
+store unchanged after scan shift. Run r24 is ``make release`` of the
+testbench's fix, ``dcc6310``, in run r23's build folder. It reused every stage
+of the database by its content stamps, signed off both grades (SIGNOFF PASS, 28 passed each),
+ran every own check and wrote the hand-off set. ``signoff run --release``
+then R24_RELEASE. Port skew in mode ``func`` reads 40.1 ps on ``core_clk``, 20.6 ps on ``pass_clk`` and 27.8 ps on ``ring_clk``, within each
+clock's limit at both grades.
 
 The margins are small, so leave the block's own setup and hold margin to
-your level's timing. Sign-off's DRC drew 46 of the die's 228 windows of
-10 um in run r21, weighted to where there are more wires, and found no
-violation in them. The other 182 windows of the 2.1 GDS were not checked. The values are
-in ``report.json`` of each grade's sign-off folder in the hand-off set.
+your level's timing. Sign-off's DRC drew 46 of the die's 228
+windows of 10 um in run r24, weighted to where there are more wires, and found
+no violation in them. The other windows of the 2.2 GDS were not checked. The
+values are in ``report.json`` of each grade's sign-off folder in the hand-off
+set.
 
-The hand-off sets of release 2.0 (run r15) and of releases 1.0 and 1.1 (run
+The hand-off set of release 2.1 (run r21) was built by ``make release`` of
+its release commit in the build folder of an earlier build, reusing its
+stages through the first timing ECO. The hand-off sets of release 2.0 (run r15) and of releases 1.0 and 1.1 (run
 r10) were each built by one ``make release`` on a clean checkout of their
 release commit with an empty build folder.
 
@@ -990,3 +997,90 @@ budget of 2.0 serves. Hold is +5.0 ps at FF, against 2.0's +0.6 ps.
      - 44,959 (336 spare)
      - 41,969
      - 44,959 (336 spare)
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one change at the ports. After a core reset,
+``cmd_ready`` rises only when the core holds the class map of the ring's
+registers, so a class-map write made during the core reset, at power-up
+between the release of ``ring_rst_n`` and that of ``core_rst_n``, or after
+the release reaches the first tile (*Care-area rasterizer interface*, Tile
+commands). With no such write ``cmd_ready`` rises 70 to 86 core cycles after
+``core_rst_n`` at 833 ps, against 22 to 38 in 2.1, and a write in the reset
+delays it until the written map has been copied. ``ID`` reads 0x43520004 as
+in 2.1. A host that writes the class map only after ``cmd_ready`` has risen
+sees no difference between the two.
+
+The outline and pins are those of 2.1. The abstract of the 2.2 set equals an
+abstract written from the floorplan stage of 2.1's release commit in outline,
+pin names, order, directions, layers and shapes (run r24), so you swap the
+abstract, the Liberty models and the netlist as from 2.0 to 2.1. 2.1's
+hand-off set was not at hand, so the timing models were not compared with
+``make views-compare``. 2.2 is a new placement, tree and routing, so every
+arc moves, and a 2.2 instance must be timed with the 2.2 models.
+
+.. list-table:: Sign-off figures of release 2.2 (run r24) against 2.1 (run r21)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 2.1 at 833 ps
+     - 2.2 at 833 ps
+     - 2.1 at 943 ps
+     - 2.2 at 943 ps
+   * - Setup WNS at SS, every mode and clock
+     - 0
+     - +10.7 ps
+     - +5.3 ps
+     - +111.3 ps
+     - +115.3 ps
+   * - Hold WNS at SS, TT and FF, every mode
+     - 0
+     - +5.0 ps
+     - +5.0 ps
+     - +5.0 ps
+     - +5.0 ps
+   * - Port skew of ``core_clk`` in mode ``func``
+     - 5% of the period
+     - 15.7 ps
+     - 40.1 ps
+     - 15.7 ps
+     - 40.1 ps
+   * - Clock slew at TT
+     - 60 ps
+     - 53.9 ps
+     - 47.9 ps
+     - 53.9 ps
+     - 47.9 ps
+   * - Power at SS, the workload
+     -
+     - 140.2 mW
+     - 140.2 mW
+     - 129.0 mW
+     - 128.9 mW
+   * - Static IR drop, worst rail, at SS
+     - 3%
+     - 2.31%
+     - 2.32%
+     - 2.11%
+     - 2.12%
+   * - SLVT share
+     - 32%
+     - 1.0%
+     - 0.9%
+     - 1.0%
+     - 0.9%
+   * - Cells without taps and fill
+     -
+     - 44,959 (336 spare)
+     - 44,437 (336 spare)
+     - 44,959 (336 spare)
+     - 44,437 (336 spare)
+
+The worst setup path at 833 ps runs from lane 1's walker order register into
+the fetch arbiter's issue index, inside the fetch loop. The port skew of
+``core_clk`` is 40.1 ps against its limit of 41.65 ps at 833 ps, set by lane
+3's mask output ``ready`` register, which the tree clocks 40 ps after the mean
+of the port registers. Leave that margin to your level's budget for
+``mask3_ready``.

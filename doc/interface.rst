@@ -255,11 +255,14 @@ map that ``CLASS_MAP_LO`` and ``CLASS_MAP_HI`` hold on the ring. The core
 takes a copy of the map, and the ring copies it again for every write that
 came after the copy started, so ``cmd_ready`` rises only once the core has
 taken a copy and the ring has no write or copy left that the core has not
-taken. Every write whose frame has come back done before ``cmd_ready`` rises
-is therefore in the first tile after the reset, whether it was made during
-the core reset, at power-up between the release of ``ring_rst_n`` and that of
-``core_rst_n``, or after the release. With no such write, ``cmd_ready`` rises
-six to eight ring cycles after ``core_rst_n`` rises (70 to 86 cycles of
+taken. The ring's report crosses into the core through a two-flop
+synchronizer, so a write carried out on the ring within about one ring cycle
+before ``cmd_ready`` rises can still be on its way and reaches the core
+during the first tile. Every write whose frame has come back done before
+``cmd_ready`` rises is in the first tile after the reset, whether it was made
+during the core reset, at power-up between the release of ``ring_rst_n`` and
+that of ``core_rst_n``, or after the release. With no such write, ``cmd_ready`` rises
+six to seven ring cycles after ``core_rst_n`` rises (70 to 86 cycles of
 ``core_clk`` at 0.833 ns in the testbench's core-reset run).
 
 The host may lower ``cmd_valid`` without a transfer, for example to hold back

@@ -1010,3 +1010,23 @@ taps and fill (run r21). The estimate of 48,000 placed cells compares with
 the function cells alone. The 28 spare groups of twelve cells each are 0.75%
 of the cells (*Care-area rasterizer floorplan and flow*, Spare cells).
 
+
+Release 2.2
+-----------
+
+Release 2.2 is a new build of the 2.1 RTL with one change in the ring
+bridge, on the 2.1 floorplan and flow. After a core reset the core takes the
+ring's copy of the class map, and a write made while that copy waits for the
+core is copied again, so ``cmd_ready`` must wait for the later copy as well
+(*Care-area rasterizer interface*, Tile commands). The ring sends a
+registered busy level (a write, a pending copy, a copy starting or a
+request not yet acknowledged) to the core through its own ``sync_bit``, and
+``config_valid`` becomes a register that rises after the first take once the
+synchronized request has fallen and the ring reports nothing left. The change
+adds four flops and a few gates, and ``ID`` stays 0x43520004. The timing ECO
+runs a fourth round (*Care-area rasterizer floorplan and flow*, Hold
+margin).
+
+The 2.2 netlist synthesizes to 39,326 function cells, and the released
+database holds 44,101 function cells and 336 spare cells without taps
+and fill (runs r23 and r24).

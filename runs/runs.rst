@@ -247,3 +247,37 @@ standard-cell area without fill and taps.
      - 7,094
      - r21_release.rst
 
+   * - r22
+     - ``9b862ed``
+     - make release of 2.2's ring bridge change from an empty folder, three
+       ECO rounds; 1.2 GHz SIGNOFF PASS, 1.06 GHz failed on the idle run
+     - +12.0 (sign-off, 833 ps)
+     - 0.0
+     - +0.4
+     - 0
+     - 0 (router)
+     - 7,055
+     - r22_r24_release_2.2.rst
+   * - r23
+     - ``20d9bcf``
+     - make release of 2.2 from an empty folder, four ECO rounds; 1.2 GHz
+       SIGNOFF PASS, 1.06 GHz failed on the gate-level scan run
+     - +5.3 (sign-off, 833 ps)
+     - 0.0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 7,056
+     - r22_r24_release_2.2.rst
+   * - r24
+     - ``dcc6310``
+     - make release in run r23's folder, every stage of the database reused;
+       both grades SIGNOFF PASS, own checks, hand-off set 2.2; ``--release``
+       of both
+     - +5.3 (sign-off, 833 ps)
+     - 0.0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 7,056
+     - r22_r24_release_2.2.rst

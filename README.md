@@ -2,66 +2,73 @@
 
 `care_raster` is the quadtree care-area rasterizer of a patterned-wafer inspector's image computer, a hard block of 185.328 x 116.640 um on ASAP7. The host preloads a die's care areas as a quadtree of up to 2,048 nodes, then sends tile commands. Four lanes walk the tree and return each tile as 32 rows of 4-bit region codes, one 32x32-pixel tile per 64 cycles and lane. A 512-bit image bus crosses the block on its own clock. The node store is banked onto eight 256x34 SRAM macros, since the 2048x39 macro was withdrawn.
 
-<img src="runs/r21_final.png" alt="Release 2.1 as placed, run r21" width="480">
+<img src="runs/r23_final.png" alt="Release 2.2 as placed, run r23" width="480">
 
-Release 2.1 (run r21, the picture above, and `runs/r21_routed.png` with its wiring) is the current one. It is release 2.0 with the tile end and the next tile's first record one cycle sooner each, `ID` reading 0x43520004, 28 spare-cell groups (336 cells) for a later fix in the routing layers and vias alone, and hold repaired to the flow's 5 ps margin on the extracted database. Its one database is signed off at the 1.2 GHz grade and at the specification's 1.06 GHz, and its abstract is a drop-in for 2.0's. In the routed picture M2 is blue, M3 green, M4 orange, M5 red, M6 purple and M7 black, the supply straps on M8 and M9 are light grey and the macros are outlined in teal.
+Release 2.2 (runs r23 and r24, the picture above, and `runs/r23_routed.png` with its wiring) is the current one. It is release 2.1 with one change in the ring bridge: after a core reset, `cmd_ready` rises only when the core holds the class map of the ring's registers, so a class-map write made during the core reset, at power-up between the ring's and the core's release, or after the release is in the first tile (*Care-area rasterizer interface*, Tile commands). `ID` still reads 0x43520004. Its one database is signed off at the 1.2 GHz grade and at the specification's 1.06 GHz, with the 28 spare-cell groups of 2.1 and hold repaired to the flow's 5 ps margin in four ECO rounds. In the routed picture M2 is blue, M3 green, M4 orange, M5 red, M6 purple and M7 black, the supply straps on M8 and M9 are light grey and the macros are outlined in teal.
 
-Figures of run r21: `make release` of commit `46344a8` (*Care-area rasterizer plan*, Release 2.1; `runs/r21_release.rst`). The build folder was run r19's, a fresh clone of `9ab2a4e` with an empty build folder, and `make release` reused its stages through the first timing ECO, whose inputs were unchanged in content, and ran the second and third ECO rounds, fill, both sign-offs, the own checks and the hand-off set. No build from an empty folder of `46344a8` was run.
+Figures of runs r23 and r24 (`runs/r22_r24_release_2.2.rst`). Run r23 is `make release` of commit `20d9bcf` on a fresh clone with an empty build folder: every stage from synthesis to the hand-off reports, SIGNOFF PASS at the 1.2 GHz grade, and a 1.06 GHz sign-off that failed on the gate-level scan run, because the testbench expected the node store unchanged after scan shift. Run r24 is `make release` of the testbench's fix, `dcc6310`, in run r23's build folder: it reused every stage of the database by its content stamps (the testbench is not an input of any stage), signed off both grades and wrote the hand-off set. No build of `dcc6310` from an empty folder was run.
 
 | Target (the specification's) | Limit | 1.2 GHz grade (`care_raster_1200`) | 1.06 GHz (`care_raster`) |
 |---|---|---|---|
-| Setup at SS, every mode and clock, 5% OCV, 30 ps uncertainty, extracted | WNS >= 0 | +10.7 ps (2.0: +12.5) | +111.3 ps (2.0: +122.5) |
-| Hold at SS, TT and FF, every mode | WNS >= 0 | +5.0 ps at FF, +12.2 at TT, +23.4 at SS (2.0: +0.6) | the same |
-| Port skew at the port registers | 5% of the period, at least 30 ps | `core_clk` 15.7 ps (limit 41.65), `pass_clk` 16.2 ps (50), `ring_clk` 21.7 ps (500) in mode func | the same (`core_clk` limit 47.15) |
-| Clock slew at TT | at most 60 ps | 53.9 ps | 53.9 ps |
+| Setup at SS, every mode and clock, 5% OCV, 30 ps uncertainty, extracted | WNS >= 0 | +5.3 ps (2.1: +10.7) | +115.3 ps (2.1: +111.3) |
+| Hold at SS, TT and FF, every mode | WNS >= 0 | +5.0 ps at FF, +11.4 at TT, +22.4 at SS (2.1: +5.0 at FF) | the same |
+| Port skew at the port registers | 5% of the period, at least 30 ps | `core_clk` 40.1 ps (limit 41.65), `pass_clk` 20.6 ps (50), `ring_clk` 27.8 ps (500) in mode func | the same (`core_clk` limit 47.15) |
+| Clock slew at TT | at most 60 ps | 47.9 ps | 47.9 ps |
 | Slew, capacitance, fanout | Liberty's and the SDC's | met | met |
 | Fetch loop, `fetch_loop_cycles` | at most 4 | 4 | 4 |
 | Tile interval, `tile_interval_cycles` | at most 64 | 64.00, and 64 at every phase of the tile-end case up to one cycle before the last row | 64.00 |
-| First tile latency, `first_tile_latency_cycles` | reported | 74 (2.0: 75) | 84 (2.0: 85) |
-| SLVT share | at most 32% | 1.0% of 44,959 cells | the same database |
-| Static IR drop at SS, worst rail | at most 3% | 2.31% VDD, 1.93% VSS (140.2 mW) | 2.11%, 1.76% (129.0 mW) |
-| Cells | about 48,000 placed | 39,229 function cells synthesized, 44,623 function cells and 336 spare cells final, without taps and fill | the same database |
-| Die | the 1.0 outline | 185.328 x 116.640 um, pins and pin order of 2.0 | the same database |
+| First tile latency, `first_tile_latency_cycles` | reported | 74 (2.1: 74) | 79 (2.1: 84) |
+| SLVT share | at most 32% | 0.9% of 44,437 cells | the same database |
+| Static IR drop at SS, worst rail | at most 3% | 2.32% VDD, 1.93% VSS (140.2 mW) | 2.12%, 1.76% (128.9 mW) |
+| Cells | about 48,000 placed | 39,326 function cells synthesized, 44,101 function cells and 336 spare cells final, without taps and fill | the same database |
+| Die | the 1.0 outline | 185.328 x 116.640 um, pins and pin order of 2.1 | the same database |
 | DRC | no violation beyond a stock block's | 0 in the 46 of 228 windows that sign-off's deck drew | the same GDS |
 | LVS, equivalence with the RTL and the synthesized netlist | clean, proved | clean, proved, with the spare cells in | clean, proved |
 | Gate-level runs, scan shift of eight chains, four-state | pass | pass | gate-level runs pass (the own checks ran once, on the one database) |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 29 of 30 and 16 of 20 killed | 100%, 29 of 30 and 16 of 20 |
-| Sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS (28 passed, record written) in `make release`; `--release`: SIGNOFF PASS (29 passed, record compared) | SIGNOFF PASS (28 passed) in `make release`; `--release`: SIGNOFF PASS (29 passed, record compared) |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 30 of 30 and 16 of 20 killed | 100%, 30 of 30 and 16 of 20 |
+| Sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS (28 passed, record written) in `make release` (run r24); `--release`: R24_REL1200 | SIGNOFF PASS (28 passed) in `make release` (run r24); `--release`: R24_REL1060 |
 
-Sign-off's DRC draws 46 of the die's 228 windows of 10 um, weighted to where there are more wires, and found no violation in them; the other 182 windows of the 2.1 GDS were not checked. Figures through the SRAM macros (their clock-to-output, the macro power in the IR figure) rest on the kit's typical-only macro views and are estimates. The surviving mutants are 5, 99, 102, 106 and 110, each with a written argument that no port sees it (*Care-area rasterizer plan*, Mutants that no port can see).
+Sign-off's DRC draws 46 of the die's 228 windows of 10 um, weighted to where there are more wires, and found no violation in them; the other 182 windows of the 2.2 GDS were not checked. Figures through the SRAM macros (their clock-to-output, the macro power in the IR figure) rest on the kit's typical-only macro views and are estimates. The surviving control mutants are 99, 102, 106 and 110, each with a written argument that no port sees it (*Care-area rasterizer plan*, Mutants that no port can see). The port skew of `core_clk` at 833 ps is within 1.6 ps of its limit, set by lane 3's mask output `ready` register.
 
 ## Releases
 
 | Release | Core clock | `ID` | Built by | Run | Hand-off set |
 |---|---|---|---|---|---|
+| 2.2 | 833 ps, signed off at 833 and 943 ps | 0x43520004 | `make release` of `20d9bcf` from an empty build folder (run r23), then `make release` of `dcc6310` in that folder, reusing every stage of the database (run r24) | r23, r24 | `build/handoff/2.2` |
 | 2.1 | 833 ps, signed off at 833 and 943 ps | 0x43520004 | `make release` of `46344a8` (the RTL frozen at `e2e3cf1`), in run r19's build folder | r21 | `build/handoff/2.1` |
 | 2.0 | 833 ps, signed off at 833 and 943 ps | 0x43520003 | `make release` on a clean checkout of `766ac83` (the RTL frozen at `24ed906`) | r15 (first built in r13) | `build/handoff/2.0` |
 | 1.1 | 943 ps | 0x43520002 | `make release` on a clean checkout of `dcf9718` (1.1 is an ECO on the 1.0 database) | r10 | `build/handoff/1.1` |
 | 1.0 | 943 ps | 0x43520001 | the same command, which builds both | r10 (first released from r07, `54a18d3`) | `build/handoff/1.0` |
 
-Releases 2.0, 1.1 and 1.0 stay buildable from their release commits and are not built from the 2.1 tree: 2.0 by `make release` on a clean checkout of `766ac83`, 1.0 and 1.1 by the same command on `dcf9718`. Their figures are in `runs/r15_release.rst`, `runs/r10_release.rst` and, for DRC, `runs/r11_drc.rst`. The differences of each release from the one before, at the ports, in timing models and in power, are in *Care-area rasterizer integration*.
+Releases 2.1, 2.0, 1.1 and 1.0 stay buildable from their release commits and are not built from the 2.2 tree: 2.1 by `make release` of `46344a8`, 2.0 by `make release` on a clean checkout of `766ac83`, 1.0 and 1.1 by the same command on `dcf9718`. Their figures are in `runs/r21_release.rst`, `runs/r15_release.rst`, `runs/r10_release.rst` and, for DRC, `runs/r11_drc.rst`. The differences of each release from the one before, at the ports, in timing models and in power, are in *Care-area rasterizer integration*.
 
 ## Open items
 
 | Item | Reason |
 |---|---|
-| One clean `make release` of 2.1 | The 2.1 database was built by `make release` of `46344a8` in the build folder of run r19 (a fresh clone of `9ab2a4e`), reusing its stages through the first timing ECO, whose inputs were unchanged in content, because run r19's sign-off failed on hold and the second and third ECO rounds were added after it. A build of `46344a8` from an empty folder was not run (runs r19 to r21). |
+| One clean `make release` of the release commit | Run r23 built every stage of 2.2 from an empty folder at `20d9bcf`, but its 1.06 GHz sign-off failed on the gate-level scan run, whose testbench expected the node store unchanged after scan shift. The signed-off hand-off set comes from run r24, `make release` of `dcc6310` (the testbench's fix) in r23's folder, which reused every stage of the database by content. No build of `dcc6310` from an empty folder was run. |
+| Routing repeats | From equal placement and clock-tree figures, the global router of runs r22 and r23 took two and three extra iterations to remove overflow, and the routed setup read -2.1 and +5.3 ps. The fixed thread count did not make routing repeat on this machine. |
+| Abstract against 2.1's hand-off set | 2.1's set is not on this machine, so `make lef-compare` against it was not run. The abstract written from 2.1's floorplan stage (commit `46344a8`, rebuilt through `make floorplan`) equals 2.2's in outline, pin names, order, directions, layers and shapes (`flow/views_lef_compare.py`, run r23), and `make views-compare` against 2.1's timing models was not run. |
+| `ID` of 2.2 | Release 2.2 reads 2.1's `ID` (0x43520004), so a host cannot tell the two apart. A host that writes the class map only after `cmd_ready` has risen after a core reset, by the rule of *Care-area rasterizer interface*, Class map, gets the same tiles from both. |
+| Class-map write at the release of a core reset | The ring's report reaches the core through a synchronizer, so a write carried out within about one ring cycle before `cmd_ready` rises can reach the core during the first tile. The core-reset case steps the write in whole ring cycles at one clock phase and one seed, and accepts either code per pixel for a write that the node carried out less than a ring cycle before the rise. The power-up case runs after scan shift, not from the start of a run. |
+| The request term of `config_valid` | `config_valid` also waits for the synchronized copy request to fall. In RTL simulation the ring's busy level already covers it, so no test can see that term. It guards against the two synchronizers resolving one cycle apart. |
 | Command port's register enables | Their release build (run r20) read +43.5 ps placed, +29.3 ps after the tree and +25.0 ps after global routing, against the 2.1 build's +25.2, +0.7 and +12.8 ps, but its timing ECO left 100 routing violations and the build stopped. Release 2.1 keeps the frozen command port, whose `cmd_valid` into the head gate is the 2.1 build's worst path after the tree. |
 | Leaf-queue clock gates not balanced with the node registers | The entry gates stand at the head of their branches, clocked about 120 ps before the staging register. Three ways were tried: the staged push (run r12), no tree behind each gate (run r14), which raised the entries' clock slew to 128 ps against 60, and the tree builder's level balancing (run r14), which built the stock tree again. The stock tree stays. |
 | Walker families of run r14 | The loop monitor compared in pairs and `oldest` formed for both values of `finish` did not join 2.1, since mutant survivors 2 and 21 in that code have no test. The span writer's parallel lookup of run r14 joined. |
 | Tile-end phase from the ports | The tile-end case reaches the phase of design review row D2 with node-store loads during traffic (*Care-area rasterizer design review*, rows D2 and F3). A walk ends at least six cycles before the writer's last row only for tiles whose rows keep the writer busy from the walk's first node on. A tile whose rows come later in its walk than those of the tiles before it lengthens a single interval beyond 64 cycles, while the mean stays at 64 (*Care-area rasterizer interface*, Fetch arbitration and tile rate). |
 | Floorplan check's utilization rule | The rule was 53% within 1 point while it sized the core. The 2.1 netlist starts at 54.67% on the held 1.0 outline, so from 2.1 the check allows 52% to 55% (*Care-area rasterizer floorplan and flow*, Floorplan). |
-| Bench time | The twelve runs took 42 to 46 s in sign-off's count on this machine with a release build beside them, over the 40 s that sign-off notes, and about 37 s one after another under the same load. No count on an idle machine was taken. |
+| Bench time | Sign-off's bench simulation figure reads 23.3 s at 833 ps and 21.4 s at 943 ps in run r24, and sign-off notes nothing on the bench's time in that run. |
 | Spare flops in a later fix | A fix that uses a spare gate must clear its `dont_touch` first, and sign-off's frozen-placement check will need the spare cells' new connections listed (*Care-area rasterizer floorplan and flow*, Spare cells). |
 | E3 | A command offered through a core reset is met by a host rule, not by hardware (*Care-area rasterizer interface*, Class map). |
-| Margins | Setup +10.7 ps at 1.2 GHz. Hold +5.0 ps at FF, whose macro checks rest on typical-only views. |
+| Release 1.1's ECO scripts | `eco/` holds the scripts and patch that built release 1.1 as an ECO on the 1.0 database. They run at commit `58d1b54` (`make release` there), and neither the build nor CI uses them here. |
+| Margins | Setup +5.3 ps at 1.2 GHz, on the fetch loop. Hold +5.0 ps at FF, whose macro checks rest on typical-only views. The port skew of `core_clk` is 40.1 ps against 41.65 ps at 1.2 GHz. |
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 983 s on `7c891be` (the records of run r21), in 1,022 s on `129ce80` and in 1,225 s on `8da96af`, the last two beside a release build, and in 908 s on `e2e3cf1` before the release builds, where it failed on the Vt-mix self-test that `849d244` mended (run r18). It passed in 878 s on `5ef3c58` (records of run r15).
 
 ```
-make release          # build, both sign-offs, own checks, hand-off set in build/handoff/2.1 (about four hours)
+make release          # build, both sign-offs, own checks, hand-off set in build/handoff/2.2 (about two hours)
 make place            # synthesis, floorplan, scan swap, placement
 make path-families    # setup path families within 5% of the period at placement
 make ci               # everything that CI runs
@@ -72,7 +79,7 @@ make lef-compare OLD_HANDOFF=DIR     # the abstract against another release's
 make views-compare OLD_HANDOFF=DIR   # the timing models against another release's
 ```
 
-Every stage runs at eight threads, and the Makefile refuses any other `THREADS`, because placement and routing repeat exactly only at a fixed count and the stage stamps hold the command line. A stage runs again only when its inputs change in content. `build/` is scratch space and can be a link to a cache folder.
+Every stage runs at eight threads, and the Makefile refuses any other `THREADS`, because the stage stamps hold the command line and placement repeats only at a fixed count. Global routing did not repeat between two builds of the same inputs at that count (runs r22 and r23), so a rebuild gives a database of its own. A stage runs again only when its inputs change in content. `build/` is scratch space and can be a link to a cache folder.
 
 The own checks are the random-start simulation, the scan shift simulation of the eight chains, the four-state reset simulation, the Vt mix, the floorplan and scan check, and the withdrawn-macro test on the netlist and every hand-off view. Each has been seen to fail on a bad input by its self-test.
 
@@ -89,3 +96,4 @@ The project needs the installed `signoff` command (sign-off), OpenROAD, Yosys wi
 | `tests/` | own checks and their self-tests, inputs in `tests/cases/` |
 | `doc/` | plan, interface, floorplan and flow, integration guide, design review |
 | `runs/` | table of runs, run records, layout pictures |
+| `eco/` | release 1.1's ECO scripts and patch, run at `58d1b54` only |

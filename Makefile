@@ -120,7 +120,7 @@ ci-early: place
 random-start:
 	tests/random_start.sh -j $(THREADS) build/random_start
 
-# The check must fail on a bench copy that releases the core before the ring at power-up
+# The check must fail on a bench copy that never resets the ring
 random-start-selftest:
 	tests/random_start_selftest.sh -j $(THREADS) build/random_start/selftest
 

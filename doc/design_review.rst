@@ -142,12 +142,15 @@ its first RTL with a lane testbench of the review's own. The test names are the 
      - moderate
      - The specification gives a power-up order: assert all three resets,
        hold each for its minimum length and release ``core_rst_n`` no earlier
-       than ``ring_rst_n``. The testbench's start-up keeps it. The RTL is
-       unchanged, because the core cannot tell a copy raised from the ring's
-       start state from a later one.
+       than ``ring_rst_n``. The testbench's start-up keeps it. From release
+       2.2 the core also waits for the ring's busy level after its first
+       take, which the ring's reset raises, and in the CI run of ``a976f4f``
+       the 132 random-start runs of a bench copy that drops the order all
+       passed. The order stays, because no proof covers every start
+       state.
      - every run from ten random seeds and from all ones in the random-start
-       simulation (``make random-start``, with its self-test that drops the
-       order), and the gate-level runs of ``signoff``
+       simulation (``make random-start``, with its self-test that keeps the
+       ring out of reset), and the gate-level runs of ``signoff``
    * - E1
      - ``+test=ring`` checks ``ID`` against the model's ``ID_VALUE``
        (0x43520001) and writes and reads 0x12 as an unlisted address that

@@ -18,20 +18,22 @@ rm -rf "$source_copy"
 mkdir -p "$source_copy"
 cp -r design.json rtl tb model sim "$source_copy/" || { echo "random-start-selftest: FAIL: copy failed"; exit 1; }
 
-# Take out the power-up order, so that the core leaves reset before the ring
-sed -i '/wait (ring_reset_held);/d' "$bench"
-if grep -q 'wait (ring_reset_held);' "$bench" || cmp -s tb/care_raster_tb.sv "$bench"; then
-  echo "random-start-selftest: FAIL: the sed left the power-up order in the bench copy"
+# Keep the ring out of reset at power-up, so that the ring domain runs from its start state
+sed -i -e "s/^  logic         ring_rst_n = 1'b0;\$/  logic         ring_rst_n = 1'b1;/" \
+  -e "s/^        ring_rst_n = 1'b0;\$/        ring_rst_n = 1'b1;/" "$bench"
+changed=$(diff tb/care_raster_tb.sv "$bench" | grep -c '^>')
+if [ "$changed" -ne 2 ]; then
+  echo "random-start-selftest: FAIL: the sed changed $changed lines of the bench copy, not the ring reset's start value and its start-up pulse"
   exit 1
 fi
-echo "random-start-selftest: removed the power-up order:"
+echo "random-start-selftest: kept the ring out of reset at power-up:"
 diff tb/care_raster_tb.sv "$bench" | sed 's/^/    /'
 
 # Run the check on the copy, which must build and then fail in some runs
 tests/random_start.sh -j "$jobs" "$out/build" "$source_copy" | tee "$out/run.txt"
 status=${PIPESTATUS[0]}
 if [ "$status" -eq 0 ]; then
-  echo "random-start-selftest: FAIL: random-start passed without the power-up order"
+  echo "random-start-selftest: FAIL: random-start passed with the ring never reset"
   exit 1
 fi
 if ! grep -q '^random-start: built' "$out/run.txt"; then
@@ -43,4 +45,4 @@ if [ "$failed" -eq 0 ]; then
   echo "random-start-selftest: FAIL: random-start failed, but no run did"
   exit 1
 fi
-echo "random-start-selftest: PASS: random-start failed $failed runs without the power-up order"
+echo "random-start-selftest: PASS: random-start failed $failed runs with the ring never reset"

@@ -688,7 +688,7 @@ store unchanged after scan shift. Run r24 is ``make release`` of the
 testbench's fix, ``dcc6310``, in run r23's build folder. It reused every stage
 of the database by its content stamps, signed off both grades (SIGNOFF PASS, 28 passed each),
 ran every own check and wrote the hand-off set. ``signoff run --release``
-then R24_RELEASE. Port skew in mode ``func`` reads 40.1 ps on ``core_clk``, 20.6 ps on ``pass_clk`` and 27.8 ps on ``ring_clk``, within each
+then passed on both grades (29 passed each, record compared). Port skew in mode ``func`` reads 40.1 ps on ``core_clk``, 20.6 ps on ``pass_clk`` and 27.8 ps on ``ring_clk``, within each
 clock's limit at both grades.
 
 The margins are small, so leave the block's own setup and hold margin to

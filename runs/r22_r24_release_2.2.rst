@@ -133,9 +133,11 @@ store), and the scan run expected the store unchanged. Commit ``dcc6310``
 loads the first trees again before sending them.
 
 Run r24 is ``make release SIGNOFF_FLAGS=--record`` of ``dcc6310`` in run
-r23's build folder, from 07:18 to R24_END UTC. Every stage of the database
+r23's build folder, from 07:18 to 08:03 UTC. Every stage of the database
 was up to date by its content stamps, so it ran the sign-offs, the own
 checks, the hand-off set, the pass-through hop report and the path families.
+``signoff run ... --release`` then ran on both levels side by side, each with
+its own ``--out``, from 07:55 to 08:26 UTC.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +149,10 @@ checks, the hand-off set, the pass-through hop report and the path families.
    * - ``care_raster_1200`` (833 ps)
      - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
        levels, faults, record (written)
-     - R24_REL1200
+     - SIGNOFF PASS, 29 passed, release bars met (record compared)
    * - ``care_raster`` (943 ps)
      - SIGNOFF PASS, 28 passed; not applicable as above
-     - R24_REL1060
+     - SIGNOFF PASS, 29 passed, release bars met
 
 Every own check passed: the scan shift of the eight chains, the four-state
 reset simulation, the Vt mix (44,437 cells, SLVT 415, 0.9%), the floorplan
@@ -244,7 +246,11 @@ it was not run. An abstract written with the flow's command
 ``46344a8`` (``make floorplan`` on a clone of it) was compared with the 2.2
 hand-off abstract by ``flow/views_lef_compare.py``: ``outline, pin names,
 order, directions, layers and shapes are equal`` (185.328 x 116.64 um, 1,821
-pins, 1,887 pin shapes).
+pins, 1,887 pin shapes). The manifest (``r24_handoff_2.2_manifest.txt``)
+names release 2.2 and commit ``dcc6310`` with changes in the working tree,
+which were ``runs/signoff.csv`` as the ``--record`` sign-offs of runs r23 and
+r24 rewrote it. That file is committed after the run. The spare-cell table
+lists 28 groups and 336 cells.
 
 Not run or not checked
 ----------------------

@@ -26,7 +26,7 @@ Figures of runs r23 and r24 (`runs/r22_r24_release_2.2.rst`). Run r23 is `make r
 | LVS, equivalence with the RTL and the synthesized netlist | clean, proved | clean, proved, with the spare cells in | clean, proved |
 | Gate-level runs, scan shift of eight chains, four-state | pass | pass | gate-level runs pass (the own checks ran once, on the one database) |
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines and branches, 30 of 30 and 16 of 20 killed | 100%, 30 of 30 and 16 of 20 |
-| Sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS (28 passed, record written) in `make release` (run r24); `--release`: R24_REL1200 | SIGNOFF PASS (28 passed) in `make release` (run r24); `--release`: R24_REL1060 |
+| Sign-off | SIGNOFF PASS, then `--release` | SIGNOFF PASS (28 passed, record written) in `make release` (run r24); `--release`: SIGNOFF PASS (29 passed, record compared) | SIGNOFF PASS (28 passed) in `make release` (run r24); `--release`: SIGNOFF PASS (29 passed, record compared) |
 
 Sign-off's DRC draws 46 of the die's 228 windows of 10 um, weighted to where there are more wires, and found no violation in them; the other 182 windows of the 2.2 GDS were not checked. Figures through the SRAM macros (their clock-to-output, the macro power in the IR figure) rest on the kit's typical-only macro views and are estimates. The surviving control mutants are 99, 102, 106 and 110, each with a written argument that no port sees it (*Care-area rasterizer plan*, Mutants that no port can see). The port skew of `core_clk` at 833 ps is within 1.6 ps of its limit, set by lane 3's mask output `ready` register.
 

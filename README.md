@@ -46,7 +46,7 @@ Releases 2.1, 2.0, 1.1 and 1.0 stay buildable from their release commits and are
 
 | Item | Reason |
 |---|---|
-| One clean `make release` of the release commit | Run r23 built every stage of 2.2 from an empty folder at `20d9bcf`, but its 1.06 GHz sign-off failed on the gate-level scan run, whose testbench expected the node store unchanged after scan shift. The signed-off hand-off set comes from run r24, `make release` of `dcc6310` (the testbench's fix) in r23's folder, which reused every stage of the database by content. No build of `dcc6310` from an empty folder was run. |
+| One clean `make release` of the release commit | Run r23 built every stage of 2.2 from an empty folder at `20d9bcf`, but its 1.06 GHz sign-off failed on the gate-level scan run, whose testbench expected the node store unchanged after scan shift. The signed-off hand-off set comes from run r24, `make release` of `dcc6310` (the testbench's fix) in r23's folder, which reused every stage of the database by content. No build of `dcc6310` from an empty folder was run. The commits after it change the documents, the records and the random-start self-test only. |
 | Routing repeats | From equal placement and clock-tree figures, the global router of runs r22 and r23 took two and three extra iterations to remove overflow, and the routed setup read -2.1 and +5.3 ps. The fixed thread count did not make routing repeat on this machine. |
 | Abstract against 2.1's hand-off set | 2.1's set is not on this machine, so `make lef-compare` against it was not run. The abstract written from 2.1's floorplan stage (commit `46344a8`, rebuilt through `make floorplan`) equals 2.2's in outline, pin names, order, directions, layers and shapes (`flow/views_lef_compare.py`, run r23), and `make views-compare` against 2.1's timing models was not run. |
 | `ID` of 2.2 | Release 2.2 reads 2.1's `ID` (0x43520004), so a host cannot tell the two apart. A host that writes the class map only after `cmd_ready` has risen after a core reset, by the rule of *Care-area rasterizer interface*, Class map, gets the same tiles from both. |
@@ -65,7 +65,7 @@ Releases 2.1, 2.0, 1.1 and 1.0 stay buildable from their release commits and are
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 983 s on `7c891be` (the records of run r21), in 1,022 s on `129ce80` and in 1,225 s on `8da96af`, the last two beside a release build, and in 908 s on `e2e3cf1` before the release builds, where it failed on the Vt-mix self-test that `849d244` mended (run r18). It passed in 878 s on `5ef3c58` (records of run r15).
+The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 618 s on `b70f4ee` (the records of run r24), after it had failed on `a976f4f` on the random-start self-test that `7bfddb6` changed. It passed in 983 s on `7c891be` (the records of run r21), in 1,022 s on `129ce80` and in 1,225 s on `8da96af`, the last two beside a release build, and in 908 s on `e2e3cf1` before the release builds, where it failed on the Vt-mix self-test that `849d244` mended (run r18). It passed in 878 s on `5ef3c58` (records of run r15).
 
 ```
 make release          # build, both sign-offs, own checks, hand-off set in build/handoff/2.2 (about two hours)

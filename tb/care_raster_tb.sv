@@ -1796,9 +1796,11 @@ module care_raster_tb;
   // Class-map write during a core reset, against the first command after it
 
   // The core reset lasts MAP_RESET_CYCLES ring cycles. The write's last byte reaches the ring
-  // node from MAP_LEAD_FIRST ring cycles before the release to -MAP_LEAD_LAST after it.
+  // node from MAP_LEAD_FIRST ring cycles before the release to -MAP_LEAD_LAST after it. From
+  // MAP_LEAD_FINE on, the release also steps through the ring cycle, one core cycle a step.
   localparam int MAP_RESET_CYCLES = 36;
   localparam int MAP_LEAD_FIRST = 30;
+  localparam int MAP_LEAD_FINE = 1;
   localparam int MAP_LEAD_LAST = -4;
 
   task automatic map_write_in_core_reset(int root);
@@ -1818,126 +1820,153 @@ module care_raster_tb;
     int lane;
     int errors_before;
     int failed_points;
+    int points;
+    int phases;
+    real shift;
+    realtime edge_time;
     string when;
+    string step;
     string rule;
     string verdict;
     bit strict;
 
+    // Split the ring cycle into steps of about a core cycle (12 at 0.833 ns, 11 at 0.943 ns)
+    phases = int'(ring_period / core_period);
     note($sformatf("class 1 written from D to A with its last byte %0d to %0d ring cycles before a core release",
                    MAP_LEAD_FIRST, MAP_LEAD_LAST));
+    note($sformatf("release moved through the ring cycle in %0d steps from %0d ring cycles before it",
+                   phases, MAP_LEAD_FINE));
     failed_points = 0;
+    points = 0;
     for (int lead = MAP_LEAD_FIRST; lead >= MAP_LEAD_LAST; lead--) begin
-      lane = (lead + 8) % 4;
-      old_map = model.map_word(1'b0);
-      old_map[7:4] = 4'hd;
-      new_map = old_map;
-      new_map[7:4] = 4'ha;
+      for (int phase = 0; phase < (lead <= MAP_LEAD_FINE ? phases : 1); phase++) begin
+        lane = (lead + phase + 8) % 4;
+        points++;
+        old_map = model.map_word(1'b0);
+        old_map[7:4] = 4'hd;
+        new_map = old_map;
+        new_map[7:4] = 4'ha;
 
-      // Map class 1 to code D with every lane idle
-      ring_write(ADDR_CLASS_MAP_LO, old_map);
-      model.set_map_word(1'b0, old_map);
-      ring_wait_cycles(20);
-
-      // Queue the write so that its last byte arrives lead ring cycles before the release
-      // The queue is filled between ring edges, so its first entry goes out at the next one.
-      wait (ring_tx.size() == 0);
-      @(posedge ring_clk);
-      start = ring_negedge;
-      ring_rx_frames.delete();
-      ring_rx_latency.delete();
-      repeat (MAP_RESET_CYCLES - lead - 6)
-        ring_tx.push_back({1'b0, 8'h00});
-      ring_push(make_frame(0, 1'b1, 1'b0, ADDR_CLASS_MAP_LO, new_map));
-
-      // Reset the core from the same ring edge and offer the command once the reset acts
-      @(negedge core_clk);
-      core_rst_n = 1'b0;
-      core_wait(4);
-      data = make_command(lane, root[10:0], 12'(lead - MAP_LEAD_LAST), 12'd1);
-      queue_command(data, null);
-      model.set_map_word(1'b0, new_map);
-      while (ring_negedge < start + MAP_RESET_CYCLES)
-        @(posedge ring_clk);
-      @(negedge core_clk);
-      core_rst_n = 1'b1;
-      release_cycle = core_cycle;
-      release_time = $realtime;
-      errors_before = errors;
-
-      // Wait for the transfer
-      waited = 0;
-      while (expected[lane].size() == 0 && waited < 2000) begin
-        @(negedge core_clk);
-        waited++;
-      end
-      if (expected[lane].size() == 0) begin
-        fail($sformatf("write %0d ring cycles before the core release: cmd_ready stays low",
-                       lead));
-        failed_points++;
-        wait_idle(3000, 10);
-        continue;
-      end
-      transfer_cycle = command_cycle[lane][command_cycle[lane].size() - 1];
-
-      // Time the rise of cmd_ready, the positive edge before the transfer's negative edge
-      period = ($realtime - release_time) / real'(core_cycle - release_cycle);
-      ready_time = release_time + real'(transfer_cycle - release_cycle) * period - period / 2.0;
-
-      // Hold the rows to the written map if the node forwarded the frame a ring cycle or more
-      // before the rise. A write carried out later may still be on its way through the
-      // synchronizers and is copied during the tile, so each pixel may carry either code.
-      // A first byte that the bench has not taken by now left the node less than a ring
-      // cycle before the rise.
-      strict = 1'b0;
-      if (ring_rx_frames.size() > 0 || ring_rx_count > 0)
-        strict = ring_period * (real'(ring_rx_start) - 0.5) <= ready_time - ring_period;
-      if (!strict) begin
-        tile = expected[lane][0];
-        if (next_row[lane] != 0)
-          fail("bench: first row of the reset sweep taken before its check was set");
+        // Map class 1 to code D with every lane idle
+        ring_write(ADDR_CLASS_MAP_LO, old_map);
         model.set_map_word(1'b0, old_map);
-        tile.blend = model.command(data);
+        ring_wait_cycles(20);
+
+        // Queue the write so that its last byte arrives lead ring cycles before the release
+        // The queue is filled between ring edges, so its first entry goes out at the next one.
+        wait (ring_tx.size() == 0);
+        @(posedge ring_clk);
+        start = ring_negedge;
+        ring_rx_frames.delete();
+        ring_rx_latency.delete();
+        repeat (MAP_RESET_CYCLES - lead - 6)
+          ring_tx.push_back({1'b0, 8'h00});
+        ring_push(make_frame(0, 1'b1, 1'b0, ADDR_CLASS_MAP_LO, new_map));
+
+        // Reset the core from the same ring edge and offer the command once the reset acts
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        core_wait(4);
+        data = make_command(lane, root[10:0], 12'(lead - MAP_LEAD_LAST), 12'(phase + 1));
+        queue_command(data, null);
         model.set_map_word(1'b0, new_map);
-      end
+        while (ring_negedge < start + MAP_RESET_CYCLES)
+          @(posedge ring_clk);
+        edge_time = $realtime;
 
-      // Check the frame and the rows
-      waited = 0;
-      while (ring_rx_frames.size() == 0 && waited < 100) begin
-        @(negedge ring_clk);
-        waited++;
-      end
-      if (ring_rx_frames.size() == 0) begin
-        fail($sformatf("write %0d ring cycles before the core release never came back", lead));
-        forwarded = 0.0;
-      end else begin
-        reply = ring_rx_frames.pop_front();
-        if (reply !== make_frame(0, 1'b1, 1'b1, ADDR_CLASS_MAP_LO, new_map))
-          fail($sformatf("write %0d ring cycles before the core release came back as %012h",
-                         lead, reply));
-        forwarded = (ready_time - ring_period * (real'(ring_rx_start) - 0.5)) / ring_period;
-      end
-      wait_idle(3000, 10);
+        // Release at the first core edge after the step's start, so the steps share the ring
+        // cycle evenly whatever the offset between the clocks at this point
+        #(phase * ring_period / phases);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        release_cycle = core_cycle;
+        release_time = $realtime;
+        errors_before = errors;
 
-      if (lead > 0)
-        when = $sformatf("%0d ring cycles before", lead);
-      else if (lead < 0)
-        when = $sformatf("%0d ring cycles after", -lead);
-      else
-        when = "at";
-      if (strict)
-        rule = "rows must read A";
-      else
-        rule = "each pixel may read A or D";
-      verdict = "pass";
-      if (errors != errors_before) begin
-        verdict = $sformatf("fail with %0d errors", errors - errors_before);
-        failed_points++;
+        // Wait for the transfer
+        waited = 0;
+        while (expected[lane].size() == 0 && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (expected[lane].size() == 0) begin
+          fail($sformatf("write %0d ring cycles before the core release, step %0d: cmd_ready stays low",
+                         lead, phase));
+          failed_points++;
+          wait_idle(3000, 10);
+          continue;
+        end
+        transfer_cycle = command_cycle[lane][command_cycle[lane].size() - 1];
+
+        // Time the rise of cmd_ready, the positive edge before the transfer's negative edge
+        period = ($realtime - release_time) / real'(core_cycle - release_cycle);
+        ready_time = release_time + real'(transfer_cycle - release_cycle) * period - period / 2.0;
+
+        // Hold the rows to the written map if the node forwarded the frame a ring cycle or more
+        // before the rise. A write carried out later may still be on its way through the
+        // synchronizers and is copied during the tile, so each pixel may carry either code.
+        // A first byte that the bench has not taken by now left the node less than a ring
+        // cycle before the rise.
+        strict = 1'b0;
+        if (ring_rx_frames.size() > 0 || ring_rx_count > 0)
+          strict = ring_period * (real'(ring_rx_start) - 0.5) <= ready_time - ring_period;
+        if (!strict) begin
+          tile = expected[lane][0];
+          if (next_row[lane] != 0)
+            fail("bench: first row of the reset sweep taken before its check was set");
+          model.set_map_word(1'b0, old_map);
+          tile.blend = model.command(data);
+          model.set_map_word(1'b0, new_map);
+        end
+
+        // Check the frame and the rows
+        waited = 0;
+        while (ring_rx_frames.size() == 0 && waited < 100) begin
+          @(negedge ring_clk);
+          waited++;
+        end
+        if (ring_rx_frames.size() == 0) begin
+          fail($sformatf("write %0d ring cycles before the core release, step %0d, never came back",
+                         lead, phase));
+          forwarded = 0.0;
+        end else begin
+          reply = ring_rx_frames.pop_front();
+          if (reply !== make_frame(0, 1'b1, 1'b1, ADDR_CLASS_MAP_LO, new_map))
+            fail($sformatf("write %0d ring cycles before the core release, step %0d, came back as %012h",
+                           lead, phase, reply));
+          forwarded = (ready_time - ring_period * (real'(ring_rx_start) - 0.5)) / ring_period;
+        end
+        wait_idle(3000, 10);
+
+        if (lead > 0)
+          when = $sformatf("%0d ring cycles before", lead);
+        else if (lead < 0)
+          when = $sformatf("%0d ring cycles after", -lead);
+        else
+          when = "at";
+        step = "";
+        if (lead <= MAP_LEAD_FINE) begin
+          shift = real'(lead) + (release_time - edge_time) / ring_period;
+          if (shift >= 0.0)
+            when = $sformatf("%.2f ring cycles before", shift);
+          else
+            when = $sformatf("%.2f ring cycles after", -shift);
+          step = $sformatf(" (step %0d of the ring cycle)", phase);
+        end
+        if (strict)
+          rule = "rows must read A";
+        else
+          rule = "each pixel may read A or D";
+        verdict = "pass";
+        if (errors != errors_before) begin
+          verdict = $sformatf("fail with %0d errors", errors - errors_before);
+          failed_points++;
+        end
+        note($sformatf("last byte %s the release%s, frame left the node %.1f ring cycles before cmd_ready rose, lane %0d took the command %0d core cycles after the release: %s, %s",
+                       when, step, forwarded, lane, transfer_cycle - release_cycle, rule, verdict));
       end
-      note($sformatf("last byte %s the release, frame left the node %.1f ring cycles before cmd_ready rose, lane %0d took the command %0d core cycles after the release: %s, %s",
-                     when, forwarded, lane, transfer_cycle - release_cycle, rule, verdict));
     end
-    note($sformatf("%0d of %0d write points fail", failed_points,
-                   MAP_LEAD_FIRST - MAP_LEAD_LAST + 1));
+    note($sformatf("%0d of %0d write points fail", failed_points, points));
     check_counters("counters after the class-map writes in a core reset");
   endtask
 
@@ -2486,6 +2515,70 @@ module care_raster_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Class-map write at power-up, between the ring's release and the core's
+
+  // The core is released from 0 to POWER_GAP_LAST ring cycles after the write has come back
+  localparam int POWER_GAP_LAST = 4;
+
+  task automatic power_up_map_write();
+    logic [31:0] low;
+    int mapped;
+    int lane;
+    int errors_before;
+    int failed_points;
+    int commands_before;
+    longint release_cycle;
+    string taken;
+    string verdict;
+
+    trees = new(0, 1800);
+    failed_points = 0;
+    for (int gap = 0; gap <= POWER_GAP_LAST; gap++) begin
+      lane = gap % 4;
+      errors_before = errors;
+      commands_before = command_cycle[lane].size();
+
+      // Assert every reset, from time zero on the first pass, and release the ring alone
+      if (gap == 0)
+        note("power-up, class 4 mapped to code D before the core release");
+      else
+        note("every reset asserted again, class 4 mapped to code D before the core release");
+      start_up(1'b1);
+
+      // Let the ring's synchronized reset fall before the write, or the node drops the frame
+      ring_wait_cycles(3);
+      low = model.map_word(1'b0);
+      low[19:16] = 4'hd;
+      ring_write(ADDR_CLASS_MAP_LO, low);
+      model.set_map_word(1'b0, low);
+
+      // Offer a load and a command for four FULL class-4 quadrants through the release
+      mapped = trees.full_tile(4'd4);
+      load_all();
+      command(lane, mapped);
+      ring_wait_cycles(gap);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_cycle = core_cycle;
+      wait_command_ready();
+      wait_idle(4000);
+
+      verdict = "pass";
+      if (errors != errors_before) begin
+        verdict = $sformatf("fail with %0d errors", errors - errors_before);
+        failed_points++;
+      end
+      taken = $sformatf("lane %0d took no command", lane);
+      if (command_cycle[lane].size() > commands_before)
+        taken = $sformatf("lane %0d took the command %0d core cycles after the release", lane,
+                          command_cycle[lane][commands_before] - release_cycle);
+      note($sformatf("core released %0d ring cycles after the write came back, %s, every row must read D: %s",
+                     gap, taken, verdict));
+    end
+    note($sformatf("%0d of %0d power-up points fail", failed_points, POWER_GAP_LAST + 1));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Scan shift in idle leaves the node store alone
 
   task automatic test_scan();
@@ -2586,7 +2679,11 @@ module care_raster_tb;
   initial begin
     #0.1;
     note($sformatf("seed %0d, core clock %.3f ns", seed, core_period));
-    start_up();
+    // Start the scan run with the class-map write at power-up
+    if (test_name == "scan")
+      power_up_map_write();
+    else
+      start_up();
     case (test_name)
       "workload": test_workload();
       "random": test_random();

@@ -111,8 +111,14 @@ its first RTL with a lane testbench of the review's own. The test names are the 
        ``+test=core_reset`` writes the map while the core is in reset, with
        the write's last byte from 30 ring cycles before the release to 4
        after it, and checks every row of a command offered through the
-       release. ``+test=scan`` writes the map between the ring's and the
-       core's release after scan. Both fail on the 2.1 RTL.
+       release. At the last six points (1 ring cycle before the release to
+       4 after it), the release also moves through the ring cycle in steps
+       of about one core cycle.
+       ``+test=scan`` writes the map between the ring's and the core's
+       release, first from power-up with the core released 0 to 4 ring
+       cycles after the write has come back, then after scan. Both fail on
+       the 2.1 RTL, in 15 of the 66 new core-reset points (14 of 60 at
+       0.943 ns) and in all five power-up points.
    * - C2
      - Static IR drop judged at the typical corner (0.70 V) passes at 3.0%
        on a grid that reaches about 3.5% at the slow corner's 0.63 V, where

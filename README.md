@@ -50,7 +50,7 @@ Releases 2.1, 2.0, 1.1 and 1.0 stay buildable from their release commits and are
 | Routing repeats | From equal placement and clock-tree figures, the global router of runs r22 and r23 took two and three extra iterations to remove overflow, and the routed setup read -2.1 and +5.3 ps. The fixed thread count did not make routing repeat on this machine. |
 | Abstract against 2.1's hand-off set | 2.1's set is not on this machine, so `make lef-compare` against it was not run. The abstract written from 2.1's floorplan stage (commit `46344a8`, rebuilt through `make floorplan`) equals 2.2's in outline, pin names, order, directions, layers and shapes (`flow/views_lef_compare.py`, run r23), and `make views-compare` against 2.1's timing models was not run. |
 | `ID` of 2.2 | Release 2.2 reads 2.1's `ID` (0x43520004), so a host cannot tell the two apart. A host that writes the class map only after `cmd_ready` has risen after a core reset, by the rule of *Care-area rasterizer interface*, Class map, gets the same tiles from both. |
-| Class-map write at the release of a core reset | The ring's report reaches the core through a synchronizer, so a write carried out within about one ring cycle before `cmd_ready` rises can reach the core during the first tile. The core-reset case steps the write in whole ring cycles at one clock phase and one seed, and accepts either code per pixel for a write that the node carried out less than a ring cycle before the rise. The power-up case runs after scan shift, not from the start of a run. |
+| Class-map write at the release of a core reset | The ring's report reaches the core through a synchronizer, so a write carried out within about one ring cycle before `cmd_ready` rises can reach the core during the first tile. The core-reset case accepts either code per pixel for a write that the node carried out less than a ring cycle before the rise, and from 1 ring cycle before the release to 4 after it also moves the release through the ring cycle, one core cycle a step. The scan run starts with the power-up case from time zero. Both cases passed in the bench checks of both sign-off configurations on `dac1b3f`, which run seed 1 alone (direct runs of seeds 2 and 3 changed no core-reset verdict at 0.833 ns) with synchronizers that always resolve in two edges, and neither case has run on a netlist. |
 | The request term of `config_valid` | `config_valid` also waits for the synchronized copy request to fall. In RTL simulation the ring's busy level already covers it, so no test can see that term. It guards against the two synchronizers resolving one cycle apart. |
 | Command port's register enables | Their release build (run r20) read +43.5 ps placed, +29.3 ps after the tree and +25.0 ps after global routing, against the 2.1 build's +25.2, +0.7 and +12.8 ps, but its timing ECO left 100 routing violations and the build stopped. Release 2.1 keeps the frozen command port, whose `cmd_valid` into the head gate is the 2.1 build's worst path after the tree. |
 | Leaf-queue clock gates not balanced with the node registers | The entry gates stand at the head of their branches, clocked about 120 ps before the staging register. Three ways were tried: the staged push (run r12), no tree behind each gate (run r14), which raised the entries' clock slew to 128 ps against 60, and the tree builder's level balancing (run r14), which built the stock tree again. The stock tree stays. |

@@ -118,7 +118,8 @@ its first RTL with a lane testbench of the review's own. The test names are the 
        release, first from power-up with the core released 0 to 4 ring
        cycles after the write has come back, then after scan. Both fail on
        the 2.1 RTL, in 15 of the 66 new core-reset points (14 of 60 at
-       0.943 ns) and in all five power-up points.
+       0.943 ns) and in all five power-up points. Both passed in the
+       gate-level runs of the 2.2 release netlist at both grades (run r26).
    * - C2
      - Static IR drop judged at the typical corner (0.70 V) passes at 3.0%
        on a grid that reaches about 3.5% at the slow corner's 0.63 V, where

@@ -861,7 +861,9 @@ reports are in its own folder's ``reports``. In run r22, with three rounds,
 they left 22, 3 and 2 endpoints below 5 ps, and sign-off read hold at +0.4
 ps. A fourth round on that database left one endpoint at 5.0 ps. In run r23
 the four rounds left 19, 1, 1 and 1 endpoints below 5 ps, the last at 5.0
-ps, which the third and fourth rounds left without a buffer.
+ps, which the third and fourth rounds left without a buffer, and in run r26
+they did the same. In run r25, whose clock tree came out as run r22's, they
+left 22, 3, 2 and 1, the last at 5.0 ps.
 
 The macros' hold check is a flat 50 ps from their typical-only views at
 every corner. A 10 ps target on macro pins, 5 ps more for that view, would

@@ -2,8 +2,9 @@ Care-area rasterizer integration
 ================================
 
 The care-area rasterizer (``care_raster``) is a hard block of 185.328 x
-116.640 um on ASAP7. It holds 20 SRAM macros and about 45,000 cells (44,623
-function cells and 336 spare cells without taps and fill in run r21) in one
+116.640 um on ASAP7. It holds 20 SRAM macros and about 44,000 cells (44,101
+function cells and 336 spare cells without taps and fill in release 2.2, run
+r26) in one
 flat level, with its own power grid up to M9. The image
 computer carries two instances, one for each half of the sensor swath. Each
 takes host loads and commands and the register ring on its west edge, returns
@@ -19,7 +20,7 @@ Hand-off set
 ------------
 
 One command builds release 2.2 from a checkout of its release commit,
-``dcc6310``, from the repository's root:
+``e2971eb``, from the repository's root:
 
 .. code-block:: text
 
@@ -30,10 +31,11 @@ One command builds release 2.2 from a checkout of its release commit,
 grade (``signoff/care_raster_1200.toml``) and at 1.06 GHz
 (``signoff/care_raster.toml``), runs the own checks and writes the hand-off
 set into ``build/handoff/2.2``. Every stage runs at eight threads, the only
-count that the Makefile accepts. Placement and the clock tree repeat at that
-count, but global routing did not repeat between two builds of the same
-inputs (runs r22 and r23), so a rebuild gives a database of its own, which
-sign-off judges again. ``make views`` stops without building anything if a
+count that the Makefile accepts. Placement repeats at that count, but the
+clock-tree stage's last mirroring pass did not repeat between two builds of
+the same inputs (runs r25 and r26), so a rebuild gives one of two databases,
+each of which an earlier build also gave, and sign-off judges it again. Run one ``make release`` at a time: two side by side exceed 48 GB of
+memory in sign-off. ``make views`` stops without building anything if a
 stage of the database is not up to date, so that a hand-off set always comes
 from the database that was signed off. Release 2.1 is built the same way from
 its release commit, ``46344a8``, into ``build/handoff/2.1``, release 2.0
@@ -680,20 +682,19 @@ State of sign-off
 -----------------
 
 The current hand-off set is release 2.2's (``build/handoff/2.2``), whose
-figures are in section Release 2.2 below. Its database comes from run r23,
-``make release`` of commit ``20d9bcf`` on a fresh clone with an empty build
-folder. That run read SIGNOFF PASS at the 1.2 GHz grade, but its 1.06 GHz
-sign-off failed on the gate-level scan run, whose testbench expected the node
-store unchanged after scan shift. Run r24 is ``make release`` of the
-testbench's fix, ``dcc6310``, in run r23's build folder. It reused every stage
-of the database by its content stamps, signed off both grades (SIGNOFF PASS, 28 passed each),
-ran every own check and wrote the hand-off set. ``signoff run --release``
-then passed on both grades (29 passed each, record compared). Port skew in mode ``func`` reads 40.1 ps on ``core_clk``, 20.6 ps on ``pass_clk`` and 27.8 ps on ``ring_clk``, within each
+figures are in section Release 2.2 below. It comes from run r26,
+``make release`` of commit ``e2971eb`` on a fresh clone with an empty build
+folder: every stage from synthesis on, both grades signed off (SIGNOFF PASS,
+28 passed each), every own check and the hand-off set, and then
+``signoff run --release`` on both grades (SIGNOFF PASS, 29 passed each, record compared). Every sign-off figure
+of run r26 equals that of run r24, which signed off the database that run r23
+built from ``20d9bcf``. The gate-level runs of run r26 include the class-map
+writes during and around a core reset and at power-up, on the final netlist. Port skew in mode ``func`` reads 40.1 ps on ``core_clk``, 20.6 ps on ``pass_clk`` and 27.8 ps on ``ring_clk``, within each
 clock's limit at both grades.
 
 The margins are small, so leave the block's own setup and hold margin to
 your level's timing. Sign-off's DRC drew 46 of the die's 228
-windows of 10 um in run r24, weighted to where there are more wires, and found
+windows of 10 um in run r26, weighted to where there are more wires, and found
 no violation in them. The other windows of the 2.2 GDS were not checked. The
 values are in ``report.json`` of each grade's sign-off folder in the hand-off
 set.
@@ -1020,7 +1021,7 @@ hand-off set was not at hand, so the timing models were not compared with
 ``make views-compare``. 2.2 is a new placement, tree and routing, so every
 arc moves, and a 2.2 instance must be timed with the 2.2 models.
 
-.. list-table:: Sign-off figures of release 2.2 (run r24) against 2.1 (run r21)
+.. list-table:: Sign-off figures of release 2.2 (runs r24 and r26, equal) against 2.1 (run r21)
    :header-rows: 1
 
    * - Figure

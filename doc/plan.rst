@@ -1029,4 +1029,4 @@ margin).
 
 The 2.2 netlist synthesizes to 39,326 function cells, and the released
 database holds 44,101 function cells and 336 spare cells without taps
-and fill (runs r23 and r24).
+and fill (runs r23, r24 and r26).

@@ -281,3 +281,27 @@ standard-cell area without fill and taps.
      - 0 (router)
      - 7,056
      - r22_r24_release_2.2.rst
+   * - r25
+     - ``e2971eb``
+     - make release of 2.2 from an empty folder, four ECO rounds, the clock
+       tree of run r22; 1.06 GHz SIGNOFF PASS, 1.2 GHz sign-off ended by the
+       out-of-memory killer, then SIGNOFF PASS (29 passed, record compared) when run again alone
+     - +12.0 (sign-off, 833 ps)
+     - 0.0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 7,055
+     - r25_r26_release_2.2.rst
+   * - r26
+     - ``e2971eb``
+     - make release of 2.2 from an empty folder, four ECO rounds; both grades
+       SIGNOFF PASS, own checks, hand-off set 2.2, every figure equal to run
+       r24's; ``--release`` of both: SIGNOFF PASS
+     - +5.3 (sign-off, 833 ps)
+     - 0.0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 7,056
+     - r25_r26_release_2.2.rst

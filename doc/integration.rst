@@ -686,10 +686,9 @@ figures are in section Release 2.2 below. It comes from run r26,
 ``make release`` of commit ``e2971eb`` on a fresh clone with an empty build
 folder: every stage from synthesis on, both grades signed off (SIGNOFF PASS,
 28 passed each), every own check and the hand-off set, and then
-``signoff run --release`` on both grades (SIGNOFF PASS, 29 passed each, record compared). Every sign-off figure
-of run r26 equals that of run r24, which signed off the database that run r23
-built from ``20d9bcf``. The gate-level runs of run r26 include the class-map
-writes during and around a core reset and at power-up, on the final netlist. Port skew in mode ``func`` reads 40.1 ps on ``core_clk``, 20.6 ps on ``pass_clk`` and 27.8 ps on ``ring_clk``, within each
+``signoff run --release`` on both grades (SIGNOFF PASS, 29 passed each,
+record compared). The gate-level runs of run r26 include the class-map writes
+during and around a core reset and at power-up, on the final netlist. Port skew in mode ``func`` reads 40.1 ps on ``core_clk``, 20.6 ps on ``pass_clk`` and 27.8 ps on ``ring_clk``, within each
 clock's limit at both grades.
 
 The margins are small, so leave the block's own setup and hold margin to
@@ -1015,13 +1014,14 @@ sees no difference between the two.
 
 The outline and pins are those of 2.1. The abstract of the 2.2 set equals an
 abstract written from the floorplan stage of 2.1's release commit in outline,
-pin names, order, directions, layers and shapes (run r24), so you swap the
+pin names, order, directions, layers and shapes (the abstract of run r24,
+byte-equal to run r26's), so you swap the
 abstract, the Liberty models and the netlist as from 2.0 to 2.1. 2.1's
 hand-off set was not at hand, so the timing models were not compared with
 ``make views-compare``. 2.2 is a new placement, tree and routing, so every
 arc moves, and a 2.2 instance must be timed with the 2.2 models.
 
-.. list-table:: Sign-off figures of release 2.2 (runs r24 and r26, equal) against 2.1 (run r21)
+.. list-table:: Sign-off figures of release 2.2 (run r26) against 2.1 (run r21)
    :header-rows: 1
 
    * - Figure

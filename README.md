@@ -6,7 +6,7 @@
 
 Release 2.2 (run r26; the picture above and `runs/r23_routed.png` with its wiring, byte-equal in runs r23 and r26) is the current one. It is release 2.1 with one change in the ring bridge: after a core reset, `cmd_ready` rises only when the core holds the class map of the ring's registers, so a class-map write made during the core reset, at power-up between the ring's and the core's release, or after the release is in the first tile (*Care-area rasterizer interface*, Tile commands). `ID` still reads 0x43520004. Its one database is signed off at the 1.2 GHz grade and at the specification's 1.06 GHz, with the 28 spare-cell groups of 2.1 and hold repaired to the flow's 5 ps margin in four ECO rounds. In the routed picture M2 is blue, M3 green, M4 orange, M5 red, M6 purple and M7 black, the supply straps on M8 and M9 are light grey and the macros are outlined in teal.
 
-Figures of run r26 (`runs/r25_r26_release_2.2.rst`). Run r26 is `make release` of commit `e2971eb` on a fresh clone with an empty build folder and an empty `HOME`: every stage from synthesis to the hand-off set, SIGNOFF PASS on both grades, every own check, and then `signoff run --release` on both grades. Every sign-off figure of run r26 equals run r24's (`runs/r22_r24_release_2.2.rst`), which signed off run r23's database of `20d9bcf` in that run's folder; the figures in parentheses are release 2.1's (run r21). Run r25, the same command on a second clone beside it, built the flow's other database (see Routing repeats below): its 1.06 GHz sign-off passed in its `make release`, and its 1.2 GHz sign-off, ended there by the kernel's out-of-memory killer, read SIGNOFF PASS (29 passed, record compared) when run again on its database alone.
+Figures of run r26 (`runs/r25_r26_release_2.2.rst`), `make release` of commit `e2971eb` on a fresh clone with an empty build folder and an empty `HOME`: every stage from synthesis to the hand-off set, SIGNOFF PASS on both grades, every own check, and then `signoff run --release` on both grades. The figures in parentheses are release 2.1's (run r21).
 
 | Target (the specification's) | Limit | 1.2 GHz grade (`care_raster_1200`) | 1.06 GHz (`care_raster`) |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Sign-off's DRC draws 46 of the die's 228 windows of 10 um, weighted to where the
 
 | Release | Core clock | `ID` | Built by | Run | Hand-off set |
 |---|---|---|---|---|---|
-| 2.2 | 833 ps, signed off at 833 and 943 ps | 0x43520004 | `make release` of `e2971eb` from an empty build folder (run r26); first built in run r23 at `20d9bcf` and signed off in run r24 at `dcc6310`, with the same figures | r26 (r23, r24) | `build/handoff/2.2` |
+| 2.2 | 833 ps, signed off at 833 and 943 ps | 0x43520004 | `make release` of `e2971eb` from an empty build folder (run r26) | r26 | `build/handoff/2.2` |
 | 2.1 | 833 ps, signed off at 833 and 943 ps | 0x43520004 | `make release` of `46344a8` (the RTL frozen at `e2e3cf1`), in run r19's build folder | r21 | `build/handoff/2.1` |
 | 2.0 | 833 ps, signed off at 833 and 943 ps | 0x43520003 | `make release` on a clean checkout of `766ac83` (the RTL frozen at `24ed906`) | r15 (first built in r13) | `build/handoff/2.0` |
 | 1.1 | 943 ps | 0x43520002 | `make release` on a clean checkout of `dcf9718` (1.1 is an ECO on the 1.0 database) | r10 | `build/handoff/1.1` |
@@ -46,7 +46,7 @@ Releases 2.1, 2.0, 1.1 and 1.0 stay buildable from their release commits and are
 
 | Item | Reason |
 |---|---|
-| Routing repeats | Placement repeats byte for byte at eight threads. The clock-tree stage does not: its last mirroring pass read an HPWL of 371,658.0 um in run r25 and 371,658.2 um in run r26, from equal logs up to there, and the two databases part from that step. Each repeats an earlier run: run r26 every sign-off figure of run r24, which signed off run r23's database, run r25 the routed setup (-2.1 ps) and ECO rounds of run r22. The two runs differed only in their cores, so the outcome follows the threads' scheduling. The earlier statement that global routing did not repeat from equal clock-tree figures (runs r22 and r23) was wrong: those databases differed already. A rebuild gives one of the two databases, and both pass sign-off at 943 ps; run r25's 1.2 GHz sign-off passed too, at +12.0 ps of setup, when run again alone. No rebuild from an equal clock-tree database was run to show the route repeat directly. |
+| Routing repeats | Placement repeats byte for byte at eight threads. The clock-tree stage does not: its last mirroring pass read an HPWL of 371,658.0 um in run r25 and 371,658.2 um in run r26, from equal logs up to there, and the two databases part from that step. The two runs differed only in their cores, so the outcome follows the threads' scheduling. A rebuild gives one of the two databases, and both passed sign-off at both grades (run r25's at +12.0 ps of setup at 833 ps, run r26's at +5.3 ps). Each of the two also came out of an earlier build (runs r22 and r23), and from the same clock-tree outcome the routed timing and the ECO rounds came out the same; no rebuild from one clock-tree database was run to show that directly. |
 | Two release builds at once | Two `make release` runs side by side exceed the machine's 48 GB in sign-off: four sign-offs and the own checks ran at once, and the out-of-memory killer ended run r25's 1.2 GHz sign-off. Run one release build at a time. |
 | Abstract against 2.1's hand-off set | 2.1's set is not on this machine, so `make lef-compare` against it was not run. The abstract written from 2.1's floorplan stage (commit `46344a8`, rebuilt through `make floorplan`) equals 2.2's in outline, pin names, order, directions, layers and shapes (`flow/views_lef_compare.py`, run r23), and `make views-compare` against 2.1's timing models was not run. |
 | `ID` of 2.2 | Release 2.2 reads 2.1's `ID` (0x43520004), so a host cannot tell the two apart. A host that writes the class map only after `cmd_ready` has risen after a core reset, by the rule of *Care-area rasterizer interface*, Class map, gets the same tiles from both. |

@@ -17,7 +17,7 @@ and the own checks of both runs ran at once (``Killed`` in its log, and
 ``Out of memory: Killed process ... (python3)`` in the kernel log, 4.9 GB
 resident). Its 1.06 GHz sign-off went on and read SIGNOFF PASS, and its
 ``make release`` stopped on the failed 1.2 GHz sign-off before the hand-off
-set. Its 1.2 GHz sign-off was then run again on its database alone (below).
+set. Its 1.2 GHz sign-off was then run again outside ``make release`` (below).
 Two release builds side by side do not fit in the machine's 48 GB during
 sign-off, so a release build runs alone.
 

@@ -379,8 +379,56 @@ loaded, the mask ports always ready and no loads.
    * - Long mixed streams
      - 64.00 to 64.04 cycles on average
 
-The most that a lane was seen to fall behind a 64-cycle schedule is 56
-cycles. It is a measured figure, not a bound derived from the design.
+A lane falls at most 60 cycles behind a 64-cycle schedule: for any two of
+its tiles j and k, j before k, row 31 of tile k is transferred at most
+64(k - j) + 60 cycles after row 31 of tile j. The bound holds while the
+lane's walks need at most 16 fetches and 64 row writes, its mask port is
+always ready, no load arrives, no context is held for leaf-queue room, and
+each tile's command reaches the lane at least three cycles before the last
+decode of the tile ahead of it. The other lanes' traffic does not enter it,
+because no other lane takes a cycle that the lane owns while the lane has a
+request waiting. The bound follows from the arbitration, the fetch loop and
+the writer:
+
+#. Let S(q) be the first cycle that the lane owns after the grant of the
+   last fetch of tile q-1. It is at most one cycle after the last decode of
+   tile q-1. Tile q has its first request by then, so it is granted in S(q)
+   if it has a request waiting, and otherwise it already has a node in
+   flight or held and is granted by S(q) + 4. It is the oldest context from
+   the cycle after the last decode of tile q-1, so from that grant on it
+   takes every cycle that the lane owns until its walk ends, and its p-th
+   node is decoded by S(q) + 4p - 1. Its last fetch is granted by
+   S(q) + 60, so S(q+1) is at most S(q) + 64.
+#. A node's records reach the head of the leaf queue one cycle after its
+   decode, and the writer writes one row per cycle in record order. It
+   closes tile q by the latest of: 64 cycles after the exchange that handed
+   tile q-1 to the reader, the cycle after the last decode of tile q, and,
+   for each node p, S(q) + 4p plus the row writes of node p and the nodes
+   after it. A node below the root has at most 32 row writes, so with at
+   most 64 row writes in all the latest is at most S(q) + 124, which a tile
+   reaches when its 15th and 16th nodes are level-1 nodes of four FULL
+   quadrants each. A tile is closed no earlier than the cycle after its last
+   decode, so no earlier than S(q+1).
+#. The buffers are exchanged when the writer has closed a tile and the
+   reader has read the tile before, which takes 64 cycles from the exchange
+   before. Row 31 is transferred 66 cycles after the exchange. The exchange
+   of tile k is therefore no later than the latest of 64(k - j) cycles after
+   that of tile j and, for each tile q after j up to k, S(q) + 124 +
+   64(k - q). With S(q) at most S(j+1) + 64(q - j - 1), and S(j+1) no later
+   than the exchange of tile j, that is at most 64(k - j) + 60 cycles after
+   the exchange of tile j.
+
+Every step can hold with equality, so the bound is tight: a 16-fetch tile q
+whose 64 rows come from its 15th and 16th nodes returns 124 cycles after the
+tile before it when that tile is closed in S(q) and the fetches of tile q
+are granted in S(q), S(q) + 4 and so on. The 15-fetch tile of the table,
+whose rows come from its 14th and 15th nodes, is bounded in the same way by
+120 cycles, 56 behind. A command that reaches the lane later than the
+condition above, but no later than the last decode of the tile ahead, can
+leave a cycle that the lane owns unused. Each such cycle adds up to four
+cycles to the bound, or three counted from the tile ahead. At the start of
+traffic a lane's second command can come that late behind a first tile of
+one fetch, when the host sends the commands to the lanes in turn.
 
 Measured tile rate
 ~~~~~~~~~~~~~~~~~~

@@ -55,7 +55,7 @@ Releases 2.1, 2.0, 1.1 and 1.0 stay buildable from their release commits and are
 | Command port's register enables | Their release build (run r20) read +43.5 ps placed, +29.3 ps after the tree and +25.0 ps after global routing, against the 2.1 build's +25.2, +0.7 and +12.8 ps, but its timing ECO left 100 routing violations and the build stopped. Release 2.1 keeps the frozen command port, whose `cmd_valid` into the head gate is the 2.1 build's worst path after the tree. |
 | Leaf-queue clock gates not balanced with the node registers | The entry gates stand at the head of their branches, clocked about 120 ps before the staging register. Three ways were tried: the staged push (run r12), no tree behind each gate (run r14), which raised the entries' clock slew to 128 ps against 60, and the tree builder's level balancing (run r14), which built the stock tree again. The stock tree stays. |
 | Walker families of run r14 | The loop monitor compared in pairs and `oldest` formed for both values of `finish` did not join 2.1, since mutant survivors 2 and 21 in that code have no test. The span writer's parallel lookup of run r14 joined. |
-| Tile-end phase from the ports | The tile-end case reaches the phase of design review row D2 with node-store loads during traffic (*Care-area rasterizer design review*, rows D2 and F3). A walk ends at least six cycles before the writer's last row only for tiles whose rows keep the writer busy from the walk's first node on. A tile whose rows come later in its walk than those of the tiles before it lengthens a single interval beyond 64 cycles, while the mean stays at 64 (*Care-area rasterizer interface*, Fetch arbitration and tile rate). |
+| Tile-end phase from the ports | The tile-end case reaches the phase of design review row D2 with node-store loads during traffic (*Care-area rasterizer design review*, rows D2 and F3). A walk ends at least six cycles before the writer's last row only for tiles whose rows keep the writer busy from the walk's first node on. A tile whose rows come later in its walk than those of the tiles before it lengthens a single interval beyond 64 cycles, while the mean stays at 64. The lane then runs up to 60 cycles behind a 64-cycle schedule, and a command that reaches a lane late can add a few cycles to that (*Care-area rasterizer interface*, Fetch arbitration and tile rate). |
 | Floorplan check's utilization rule | The rule was 53% within 1 point while it sized the core. The 2.1 netlist starts at 54.67% on the held 1.0 outline, so from 2.1 the check allows 52% to 55% (*Care-area rasterizer floorplan and flow*, Floorplan). |
 | Bench time | Sign-off's bench simulation figure reads 25.4 s at 833 ps and 32.3 s at 943 ps in run r26, with run r25 beside it, against 23.3 and 21.4 s in run r24 before the class-map cases, and sign-off notes nothing on the bench's time in that run. |
 | Spare flops in a later fix | A fix that uses a spare gate must clear its `dont_touch` first, and sign-off's frozen-placement check will need the spare cells' new connections listed (*Care-area rasterizer floorplan and flow*, Spare cells). |

@@ -1006,10 +1006,11 @@ Release 2.2 is release 2.1 with one change at the ports. After a core reset,
 registers, so a class-map write made during the core reset, at power-up
 between the release of ``ring_rst_n`` and that of ``core_rst_n``, or after
 the release reaches the first tile (*Care-area rasterizer interface*, Tile
-commands). With no such write ``cmd_ready`` rises 70 to 86 core cycles after
-``core_rst_n`` at 833 ps, against 22 to 38 in 2.1, and a write in the reset
-delays it until the written map has been copied. ``ID`` reads 0x43520004 as
-in 2.1. A host that writes the class map only after ``cmd_ready`` has risen
+commands). With no such write ``cmd_ready`` rises within the range that
+the same section derives for every reset length. That is later than in 2.1,
+where it rose one core cycle after the core took the ring's copy. A write in
+the reset delays it until the written map has been copied. ``ID`` reads
+0x43520004 as in 2.1. A host that writes the class map only after ``cmd_ready`` has risen
 sees no difference between the two.
 
 The outline and pins are those of 2.1. The abstract of the 2.2 set equals an

@@ -261,9 +261,42 @@ before ``cmd_ready`` rises can still be on its way and reaches the core
 during the first tile. Every write whose frame has come back done before
 ``cmd_ready`` rises is in the first tile after the reset, whether it was made
 during the core reset, at power-up between the release of ``ring_rst_n`` and
-that of ``core_rst_n``, or after the release. With no such write, ``cmd_ready`` rises
-six to seven ring cycles after ``core_rst_n`` rises (70 to 86 cycles of
-``core_clk`` at 0.833 ns in the testbench's core-reset run).
+that of ``core_rst_n``, or after the release.
+
+With no such write, and a core reset that starts after ``cmd_ready`` has
+risen from the reset before, ``cmd_ready`` rises more than 3 ring cycles plus
+5 ``core_clk`` cycles and at most 7 ring cycles plus 4 ``core_clk`` cycles
+after ``core_rst_n`` rises, whatever the length of the reset: 34.2 to 73.3 ns
+at 0.833 ns and 34.7 to 73.8 ns at 0.943 ns. The same range holds at
+power-up, with ``core_rst_n`` released no earlier than ``ring_rst_n``. The
+range follows from the handshake, with each two-flop synchronizer taking a
+level at the first edge of its clock after the level changes and passing it
+on at the next edge:
+
+* From the core's take of the copy, ``cmd_ready`` rises more than 3 ring
+  cycles plus 3 core cycles and at most 4 ring cycles plus 4 core cycles
+  later. The ring's synchronizer takes the acknowledge within a ring cycle
+  and passes it on at the next edge, the ring drops its request at the edge
+  after, and its busy level one edge later. The core's synchronizer takes
+  that fall within a core cycle and passes it on at the next edge, the core
+  raises ``config_valid`` at the edge after, and ``cmd_ready`` one edge
+  later.
+* After a long reset the ring's copy waits at the release, and the core takes
+  it at its third edge after ``core_rst_n`` rises, 2 to 3 core cycles later.
+  ``cmd_ready`` then rises more than 3 ring cycles plus 5 core cycles and at
+  most 4 ring cycles plus 7 core cycles after ``core_rst_n``.
+* After a short reset the copy waits for the core's request, which the core
+  raises at the edge after its synchronized reset rises, before
+  ``core_rst_n`` rises for a reset of the minimum length. The ring starts the
+  copy 2 to 3 ring cycles after the request, and the core takes it 2 to 3
+  core cycles after that, so the ring's synchronizer takes the acknowledge
+  at the first ring edge after the copy started. ``cmd_ready`` then rises 4
+  ring cycles plus 3 to 4 core cycles after the copy started, at most 7 ring
+  cycles plus 4 core cycles after ``core_rst_n``.
+* A reset of a length between the two takes the copy at the later of the two
+  times above, and so falls in the range as well. At power-up the copy that
+  the ring's reset starts takes the place of the core's request: the ring
+  starts it 2 to 3 ring cycles after ``ring_rst_n`` rises.
 
 The host may lower ``cmd_valid`` without a transfer, for example to hold back
 commands while it changes the class map (see Class map).

@@ -417,11 +417,11 @@ its tiles j and k, j before k, row 31 of tile k is transferred at most
 64(k - j) + 60 cycles after row 31 of tile j. The bound holds while the
 lane's walks need at most 16 fetches and 64 row writes, its mask port is
 always ready, no load arrives, no context is held for leaf-queue room, and
-each tile's command reaches the lane at least three cycles before the last
-decode of the tile ahead of it. The other lanes' traffic does not enter it,
-because no other lane takes a cycle that the lane owns while the lane has a
-request waiting. The bound follows from the arbitration, the fetch loop and
-the writer:
+the lane is loaded in this sense: each tile's command reaches the lane at
+least three cycles before the last decode of the tile ahead of it. The other
+lanes' traffic does not enter it, because no other lane takes a cycle that
+the lane owns while the lane has a request waiting. The bound follows from
+the arbitration, the fetch loop and the writer:
 
 #. Let S(q) be the first cycle that the lane owns after the grant of the
    last fetch of tile q-1. It is at most one cycle after the last decode of

@@ -65,7 +65,7 @@ Releases 2.1, 2.0, 1.1 and 1.0 stay buildable from their release commits and are
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 751 s on `4fb23b8` (the records of run r26), and in 697 s on `e2971eb` (the bench's class-map cases, the release commit of run r26), beside run r26's `--release` sign-offs. It passed in 618 s on `b70f4ee` (the records of run r24), after it had failed on `a976f4f` on the random-start self-test that `7bfddb6` changed. It passed in 983 s on `7c891be` (the records of run r21), in 1,022 s on `129ce80` and in 1,225 s on `8da96af`, the last two beside a release build, and in 908 s on `e2e3cf1` before the release builds, where it failed on the Vt-mix self-test that `849d244` mended (run r18). It passed in 878 s on `5ef3c58` (records of run r15).
+The test command is `make ci`, which `.ci/run` calls. It runs two streams side by side: `signoff` on the lock, design, bench, coverage and mutants of the 1.2 GHz configuration, on the lock and design of the 1.06 GHz one, the random-start simulation and its self-test and the abstract comparison's self-test; and the flow through placement at 833 ps, `signoff --early` of `care_raster_1200` on the placed database, and the own checks with their self-tests. CI (`.ci/run` on a fresh clone with an empty `HOME`) passed in 669 s on `d9cad90` (documents: the lane bound and the `cmd_ready` range after a core reset), in 751 s on `4fb23b8` (the records of run r26), and in 697 s on `e2971eb` (the bench's class-map cases, the release commit of run r26), beside run r26's `--release` sign-offs. It passed in 618 s on `b70f4ee` (the records of run r24), after it had failed on `a976f4f` on the random-start self-test that `7bfddb6` changed. It passed in 983 s on `7c891be` (the records of run r21), in 1,022 s on `129ce80` and in 1,225 s on `8da96af`, the last two beside a release build, and in 908 s on `e2e3cf1` before the release builds, where it failed on the Vt-mix self-test that `849d244` mended (run r18). It passed in 878 s on `5ef3c58` (records of run r15).
 
 ```
 make release          # build, both sign-offs, own checks, hand-off set in build/handoff/2.2 (about two hours)
